@@ -1,0 +1,286 @@
+kohuhu-ref specification
+========================
+
+kohuhu-ref builds the reference image for one sensor tap of a patterned-wafer inspection processor. For every
+32 x 32 tile it receives the same tile from eight dies, computes a sigma-clipped mean and variance over the dies at
+each of the 1,024 positions, and sends the results to the defect detector. The processor carries sixteen copies, so
+the block is one hard macro in ASAP7, closed at 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) with 5% OCV,
+and for hold also at FF. The ports and registers are specified in the interface note.
+
+Data flow
+---------
+
+The tile stream enters on the west edge. The write unit stores a tile in one set of four swath buffers while the
+lanes read the other set, so input and processing overlap. Each tile is read two or three times, once per pass. In
+every pass each lane takes one position per cycle, lane 0 the even positions and lane 1 the odd ones, and computes
+the statistics below over the eight dies. The new masks go to the mask buffer for the next pass. The last pass
+sends its results east, two positions per beat.
+
+=================  ===================================================================  ========  ==============
+Module             Job                                                                  Clock     Cells (plan)
+=================  ===================================================================  ========  ==============
+kohuhu_ref         top, port registers, reset trees                                     both      800
+write_unit         input skid, beat and die count, framing, swath write address         clk       700
+swath_buffer (8)   wrapper of fakeram_256x64                                            clk       macro
+read_unit          read schedule, word capture, die alignment, pixel pairs              clk       3,000
+mask_unit          wrapper of fakeram7_64x256, mask read, gather and write registers    clk       2,800
+lane (2)           statistics pipeline                                                  clk       14,000 each
+result_unit        beat packing, output skid, stall from skid occupancy                 clk       1,500
+tile_sequencer     set states, pass and position counters, recipe latch per set         clk       900
+register_file      AXI4-Lite slave, recipe with commit, status, interrupt               axil_clk  1,500
+clock_gate         wrapper of the ASAP7 integrated clock gate                           -         -
+=================  ===================================================================  ========  ==============
+
+Throughput is LANES/passes positions per cycle. With two lanes a tile takes 1,024 cycles at two passes, which
+matches the input stream of 1,024 beats a tile, and 1,536 cycles at three passes, where the input is throttled.
+LANES is 2. A single lane would halve the throughput and miss both tile-cycle limits, so it is kept only as the
+fallback for an area overrun at the first synthesis.
+
+Statistics
+----------
+
+A mask bit is 1 for a kept sample, and before pass 1 all eight are kept. For each position, with samples x[d] of
+dies d = 0 to 7 and the previous pass's mask m, a pass with factor K does the following:
+
+#. S = sum of m[d] x[d], Q = sum of m[d] x[d]^2 and c = sum of m[d].
+#. V = c Q - S^2 and D[d] = c x[d] - S.
+#. Sample d fails when m[d] = 1 and 256 D[d]^2 > K V. This is the test (x - S/c)^2 > (K/256) V/c^2 without a
+   division.
+#. The new mask is n[d] = m[d] and not (c >= 3 and fail[d]). A clipped sample stays clipped, and nothing is clipped
+   when fewer than three samples are left.
+#. S', Q' and c' are summed again over n.
+
+K is the pass's factor k^2 in unsigned 8.8. Clipping needs K < 256 (c - 1), so at c = 8 nothing is clipped once K
+is 1,792 or more, and c' = 0 can occur only for K < 256.
+
+After the last pass the result of a position is:
+
+- mean = round(16 S'/c'), unsigned 8.4, 12 bits
+- variance = round(16 (c' Q' - S'^2)/c'^2), unsigned 14.4, 18 bits
+- c' and the final mask n
+- mean and variance 0 when c' = 0
+
+Neither quotient falls on a half for c' from 1 to 8. For c' a power of two the divisor divides 16, for odd c' half
+a divisor is not an integer, and at c' = 6 the remainder of 16 S' is even while half of 6 is odd. At c' = 6 and 8
+the same holds for the variance because 8 Q' - S'^2 is never 2 modulo 4. Round to nearest therefore needs no tie
+rule. The lanes divide by multiplying with a reciprocal for each c', wide enough to give the exact rounded quotient
+for every reachable S' and V'.
+
+Widths follow from eight 8-bit samples:
+
+=======================  ============================  =====================
+Quantity                 Largest magnitude             Bits
+=======================  ============================  =====================
+x                        255                           8
+S, S'                    2,040                         11
+Q, Q'                    520,200                       19
+c, c'                    8                             4
+c Q, S^2                 4,161,600                     22
+V = c Q - S^2            1,040,400                     20
+D = c x - S              2,040                         12, signed
+256 D^2                  1,065,369,600                 30
+K V                      68,182,614,000                36
+mean                     4,080                         12
+variance                 260,100                       18
+=======================  ============================  =====================
+
+The compare therefore needs 36 bits. The bound of 39 bits in the requirements is an upper bound that we do not use.
+
+Pipeline
+--------
+
+Each lane is a pipeline of registers L0 to L14, and the result unit's packing register is L15. All stages move
+together, since one stall reaches every pipeline register through the clock gates.
+
+=========  =============================================================================
+Stage      Work
+=========  =============================================================================
+L0         entry: one sample of every die, mask bits, K, tag
+L1         masked samples and squares, c
+L2-L3      sum trees for S and Q
+L4-L5      c Q, S^2 and c x per die, then V and D per die
+L6-L7      K V once per lane and 256 D^2 per die, K V registered before the compares
+L8         eight compares, new mask, mask bits to the gather register
+L9-L10     re-sum over the new mask, S', Q', c'
+L11        c' Q', S'^2, then V'
+L12-L13    mean and variance by multiplication with the reciprocal of c' (and c'^2), rounded
+L14        c' = 0 case, result fields
+L15        beat packing into the port register
+=========  =============================================================================
+
+Each pair of positions carries a tag down the pipeline: its swath set, pass number, last-pass flag, mask-buffer half,
+pair index and tile-start flag. K comes from the recipe latched for the set, so passes and tiles overlap in the
+pipeline without bubbles.
+
+Read schedule and pass latency
+------------------------------
+
+Swath buffer j of set s holds dies 2j and 2j+1. Die d, beat b is stored at address (d mod 2) 128 + b of macro
+4s + d/2, and position 8b+i lies in bits [8i+7:8i]. A set is only written or only read at a time, so each single port
+serves one side.
+
+Every swath buffer of the read set is read in every cycle, alternating between its two dies, so a die's word is read
+again every two cycles while it still holds the positions in use. A word holds four pairs and each read serves at
+most two of them. The later die of each buffer is read one cycle after the earlier one, and the read unit delays the
+earlier die's word by one cycle to align them. While the pipeline is stalled the read addresses stand still and the
+reads go on, so the captured words are refreshed and nothing has to be held. The fakeram model drives unknown data
+after a cycle without a read, which this schedule never leaves.
+
+The pass latency is counted for each position from the earliest swath read whose data it uses to the first clock
+edge at which its result can be sampled on the result port. The detector's matching delay line fixes the bound at
+24 cycles.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+read to capture register (macro access, 218 ps typical)     1
+capture to alignment register                               1
+alignment to lane entry L0                                  1
+second pair of a read waits one cycle                       1
+L0 to the port register (L1 to L15)                         15
+port register to the first edge that samples it             1
+total for the worst pair                                    20
+==========================================================  ======
+
+That leaves four cycles for stages added in timing closure. The scripted latency measurement reports every position
+at two and three passes.
+
+A set changes hands without a lost cycle. At two passes the reads of a set take 1,024 cycles, exactly the time the
+other set needs to take its tile. The reads of a set start in the cycle after its last write, and its next write
+starts in the cycle after its last read, so the input stream never waits.
+
+Memories
+--------
+
+Nine macros from the kit's fakeram set, every pin on the west edge on M4:
+
+==================  =====  ==============  ===============  ====================================
+Macro               Count  Words x bits    Size (um)        Use
+==================  =====  ==============  ===============  ====================================
+fakeram_256x64      8      256 x 64        16.72 x 42.0     swath buffers, two sets of four
+fakeram7_64x256     1      64 x 256        33.25 x 46.8     mask buffer
+==================  =====  ==============  ===============  ====================================
+
+The mask buffer has two halves of 32 words, and a word holds the 8-bit masks of 32 positions. Each pass reads one
+half and writes the other, and the halves swap every pass, so no word is read and rewritten in the same pass. Pass 1
+reads nothing and the last pass writes nothing. A word is read in the cycle of the swath read for its first pair. The
+gather register collects 16 bits a cycle, is copied whole into a write register when complete, and that register is
+written at a fixed phase of the 16-cycle word period that never meets a read.
+
+The kit's fakeram_256x64 model ORs a write into the old word, and fakeram7_64x256 ships an empty model. The project
+simulates both with its own single-port models, which replace the word on a write. Both Liberty views are typical
+only and carry a 10% derate, so every figure that rests on them is an estimate. Each macro input needs about 50 ps of
+hold, so the macro clock pins are moved to an earlier tap of the register tree after clock tree synthesis, about
+60 ps ahead of the registers that drive them at FF.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  =========  ==========================================================
+Clock      Port       Period     Source
+=========  =========  =========  ==========================================================
+clk        clk        889 ps     core clock
+axil_clk   axil_clk   1,778 ps   clk divided by two outside the block, rising edges aligned
+                                 with every other clk edge
+=========  =========  =========  ==========================================================
+
+The two clocks are timed together as synchronous. The axil_clk tree is built to the insertion delay of the clk tree,
+so that crossings lose neither setup nor hold. The clock ports can differ in arrival at integration, because axil_clk
+is divided outside and enters from the south while clk enters from the north. We allow 15 ps between them and add it
+to the uncertainty of every path between the two clocks, giving 42 ps for setup and 23 ps for hold there. The
+integration notes state the limit.
+
+The core learns which clk edges are axil_clk edges from a register in the axil_clk domain that inverts at every
+axil_clk edge, which the clk domain compares with its own copy. Every core event stays pending until an axil_clk edge
+has taken it. The committed recipe, the status and the counters cross as plain synchronous paths.
+
+Resets are synchronous and active low. Each is registered at its port and fanned out by two stages of registers.
+Every clock gate is open while its domain is in reset, since a synchronous reset needs an edge. The minimum length of
+five cycles of the reset's own clock covers the port register, the two tree stages, the gate's enable latch and one
+edge. The stall copies reset to "run", so a stalled result port cannot hold the pipeline through a reset.
+
+After rst_n the write unit starts at die 0, beat 0. A tile that the aligner was sending when the reset came is then
+shorter than 1,024 beats and ends with tlast, so the early-tlast rule discards it. The same rule gives tile 0 at
+power-up and a tile sent right after a reset between tiles. The first result beat of every tile carries the
+tile-start bit, so the detector can drop a tile whose remainder the reset withdrew.
+
+Modes are func (scan_en = 0) and scan_shift (scan_en = 1). Both have 27 ps of setup and 8 ps of hold uncertainty.
+In scan shift both clock ports carry the 100 MHz scan clock.
+
+Backpressure and clock gating
+-----------------------------
+
+m_res_tready goes straight into the pop logic of the output skid within its 400 ps budget. The stall is raised from
+the skid's occupancy when its free entries can no longer take the beats already in the stall path, so m_res_tready
+low alone stalls nothing, and a receiver that waits for m_res_tvalid cannot deadlock the block. The stall is
+registered in one copy per stage group and lane, and each copy drives that group's clock gates, so the enable fans
+out to a few dozen gates and never to the registers directly.
+
+Every register bank with an enable sits behind a clock_gate instance: each stage group of each lane, the word, mask
+and gather registers and the register file. The gate's test enable is scan_en. The flow leaves scan_en free so that
+shift paths are timed and repaired, and sign-off's modes hold it by case analysis.
+
+Scan
+----
+
+Every flip-flop becomes a scan flip-flop (SDFH, whose only output is QN) in 16 chains, scan_in[15:0] to
+scan_out[15:0]. No chain mixes the two clocks, and the axil_clk registers form their own chain. The scan ports stand
+in the RTL with the outputs tied low, and the flow stitches the chains by location after global placement.
+
+Ports and budgets
+-----------------
+
+All outputs come from registers at the block edge, and every input reaches its first register through at most the
+logic of a skid. Budgets count from the mean clock arrival at the port registers.
+
+==================  =====  ========  ===========================================  ====================================
+Interface           Edge   Clock     Ports                                        Budget outside the block (func)
+==================  =====  ========  ===========================================  ====================================
+tile stream         west   clk       s_tile_*                                     355 ps in and out, the aligner abuts
+result stream       east   clk       m_res_*                                      400 ps in and out, across a channel
+AXI4-Lite, irq      south  axil_clk  s_axil_*, irq, axil_rst_n                    980 ps of 1,778 ps
+core reset          north  clk       rst_n                                        490 ps, 55% of the period
+scan                north  both      scan_en, scan_in[15:0], scan_out[15:0]       4 ns of 10 ns in scan_shift
+==================  =====  ========  ===========================================  ====================================
+
+Inputs are driven by BUFx2_ASAP7_75t_L. Output loads are 4 fF on the west edge and 10 fF elsewhere. The west pins are
+on M6, because only M6 runs west to east over the macro columns, M4 lies under the macro obstructions and M8 carries
+power.
+
+Floorplan
+---------
+
+The block is flat, one level named kohuhu_ref. The outline is a rectangle of about 1.3:1, taller than wide, at 56%
+utilization (cells, taps and macros over the core), fixed at RTL freeze from the measured area.
+
+::
+
+    north: clk, rst_n, scan
+    +---------------------------------------------------+
+    | A3 | ch | B3 |           lane 1 band             |
+    | A2 | ch | B2 | mask  |  stage columns west->east | east:
+    | A1 | ch | B1 | buffer|           lane 0 band     | result
+    | A0 | ch | B0 |         stage columns west->east  | stream
+    |  sequencer, register file                         |
+    +---------------------------------------------------+
+    west: tile stream         south: AXI4-Lite, irq, axil_clk, axil_rst_n
+
+- Set A (swath buffers 0 to 3) is a column against the west edge, mirrored so its pins face east. Set B (4 to 7) is a
+  column with its pins facing west. The channel of about 12 um between them holds the write fan-out, the word
+  capture registers and the set select, so the 1,024 macro data pins stay local and only 128 bits a cycle leave it.
+- The mask buffer sits against set B's back, centred between the lane bands, mirrored so its pins face east, with
+  its read, gather and write registers at its pin edge.
+- Lane 0 takes the south band and lane 1 the north band. In each band the sample, square and sum registers of a
+  stage form one column, bit 0 at the south, one register per row, and the columns step east with the stage. The
+  slice script places and fixes them before global placement.
+- The result unit sits at the east edge, centred. The sequencer and register file sit along the south edge.
+- Macro halos are 2 um, and the channel mouths carry soft blockages.
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. Narrow straps on M5 and M6 bring the current down to them, joined to paired
+M7 straps, which join the M8 and M9 mesh. M8 and M9 carry nothing else, and the block's VDD and VSS pins are on M9.
+Signals use M2 to M7. The static IR drop is at most 3% of the supply on each rail, with 1.5 mW for each swath buffer
+and 2.0 mW for the mask buffer added to the workload's power. The grid is fed at points on the M9 straps where the
+chip's grid lands, and the integration notes state them.
