@@ -152,14 +152,14 @@ Offset   Register         Access  Reset       Fields
 0x08     IRQ_STATUS       RW1C    0           [0] TILE_DONE, [1] TILE_DISCARDED, [2] COMMIT_REFUSED
 0x0C     IRQ_ENABLE       RW      0           [2:0] one enable per IRQ_STATUS bit
 0x10     STAGE_PASSES     RW      2           [1:0] pass count for the next commit
-0x14     STAGE_K1         RW      0x0900      [15:0] K of pass 1, unsigned 8.8
-0x18     STAGE_K2         RW      0x0900      [15:0] K of pass 2
-0x1C     STAGE_K3         RW      0x0900      [15:0] K of pass 3, unused at two passes
+0x14     STAGE_K1         RW      0x0400      [15:0] K of pass 1, unsigned 8.8
+0x18     STAGE_K2         RW      0x0400      [15:0] K of pass 2
+0x1C     STAGE_K3         RW      0x0400      [15:0] K of pass 3, unused at two passes
 0x20     COMMIT           WO      -           a write with [0] = 1 commits the staged recipe; reads 0
 0x24     RECIPE_PASSES    RO      2           [1:0] committed pass count
-0x28     RECIPE_K1        RO      0x0900      [15:0] committed K1
-0x2C     RECIPE_K2        RO      0x0900      [15:0] committed K2
-0x30     RECIPE_K3        RO      0x0900      [15:0] committed K3
+0x28     RECIPE_K1        RO      0x0400      [15:0] committed K1
+0x2C     RECIPE_K2        RO      0x0400      [15:0] committed K2
+0x30     RECIPE_K3        RO      0x0400      [15:0] committed K3
 0x34     TILES_DONE       RO      0           [15:0] tiles whose last result beat was taken, wraps
 0x38     TILES_DISCARDED  RO      0           [15:0] tiles discarded by the framing rule, wraps
 =======  ===============  ======  ==========  ===================================================================

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it and reported faults that they could show. A second reading of the plan against the
+requirements added DR-15 to DR-17. The plan was fixed for every row, and each row names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Pass latency over 24 cycles. A word read once served four pairs over four cycles, and the fourth pair of
+       the earlier die reached the port 25 cycles after its read (26 to the first sampling edge).
+     - serious
+     - Every swath buffer is read in every cycle, alternating its two dies, so a read serves at most two pairs.
+       The port register loads at most 19 cycles after lane entry, and the pipeline uses 15.
+     - pass-latency measurement over every position at two and three passes
+   * - DR-2
+     - Mask read register overwritten while in use. Reading a mask word 16 cycles ahead into one register gave
+       positions 4 to 31 of pass 2 the masks of positions 36 to 63.
+     - serious
+     - A word is read with the swath read of its first pair, the halves swap every pass, and the write comes
+       from a separate write register at a phase that never meets a read.
+     - bench case mask_words, where pass 1 clips a different die at p and p + 32 across every word boundary
+   * - DR-3
+     - Synchronous reset blocked by closed clock gates. With the register file idle axil_rst_n changed nothing,
+       and with m_res_tready low rst_n left m_res_tvalid high on a stale beat.
+     - serious
+     - Every gate is open while its domain is in reset, the stall copies reset to run, and the minimum reset
+       length covers the port register, the tree, the gate and one edge.
+     - bench runs with each reset alone at its minimum length while idle and with the result port stalled;
+       four-state simulation of the control outputs after reset
+   * - DR-4
+     - No way back into frame after rst_n or a framing error. rst_n at beat 441 restarted the count at 0 while
+       the aligner went on at 441.
+     - serious
+     - An early tlast discards the partial tile, a beat 1,023 without tlast discards up to the next tlast, and a
+       counter records discarded tiles. After rst_n the write unit starts at die 0, beat 0 (DR-17).
+     - bench run framing with early, late and missing tlast, and rst_n in mid-tile, each followed by good tiles
+   * - DR-5
+     - Single-cycle events lost or doubled between clk and axil_clk.
+     - serious
+     - A register in the axil_clk domain that inverts at every edge tells the clk domain which edges are
+       axil_clk edges. Core events stay pending until taken, and commands act once.
+     - bench runs in both clock phases counting interrupts, W1C clears and tiles
+   * - DR-6
+     - A stall derived from tready deadlocks a receiver that waits for tvalid.
+     - serious
+     - The stall comes from the output skid's occupancy, and m_res_tready feeds only the skid's pop logic.
+     - bench receiver that raises tready only after tvalid, random tready, throughput with tready held high
+   * - DR-7
+     - Hold at the macro inputs not budgeted. About 4,300 delay buffers would have filled the channel.
+     - serious
+     - The macro clock pins go on an earlier tap of the register tree, about 60 ps ahead at FF.
+     - routed run's hold at FF and SS, hold buffers in the channel, the tree offset at the macros
+   * - DR-8
+     - Pass and tile mixed in the pipeline at a pass change.
+     - minor
+     - Each pair carries a tag (set, pass, last-pass flag, mask half), and K comes from the set's latched recipe.
+     - bench run recipes, back-to-back tiles with different recipes
+   * - DR-9
+     - Torn recipe when a tile starts between the writes of its registers.
+     - minor
+     - Staging registers, a commit write, and a latch at the first read of pass 1. Pass counts other than 2 and 3
+       are refused.
+     - bench run recipes, commits while tiles stream and a refused commit
+   * - DR-10
+     - Throughput limits cannot be met at LANES = 1.
+     - minor
+     - No change. Two lanes are built.
+     - the workload runs' tile-cycle figures
+   * - DR-11
+     - scan_en held in the flow leaves the shift paths untimed.
+     - minor
+     - The flow leaves scan_en free, and sign-off's modes hold it by case analysis.
+     - sign-off timing in scan_shift at SS and FF
+   * - DR-12
+     - Set A cannot be crossed on M5 or M7, so the tile pins cannot sit on M4 behind it.
+     - minor
+     - West pins on M6, with M6 tracks kept over the macro columns.
+     - floorplan check (pin sides and layers), congestion at global route
+   * - DR-13
+     - No M7 straps, so the mesh reached the lower straps only through sparse stacked vias.
+     - minor
+     - Paired M7 straps join M6 to M8.
+     - sign-off grid and IR drop, fed at the stated points
+   * - DR-14
+     - Two clock trees with different insertion delays cost each crossing about 200 ps.
+     - minor
+     - The axil_clk tree is built to the clk tree's insertion delay.
+     - the skew script's offset between the trees at the crossing registers, sign-off timing
+   * - DR-15
+     - Hold between clk and axil_clk signed off with no allowance for skew between the two clock ports. If
+       axil_clk arrives 30 ps after clk, a crossing with 5 ps of hold slack at FF fails by 25 ps.
+     - serious
+     - The integration notes limit the arrival difference of the two ports to 15 ps, and the SDC adds it to the
+       setup and hold uncertainty between the clocks.
+     - sign-off timing between the clocks with the added uncertainty
+   * - DR-16
+     - A reset by rst_n alone joins a partial result tile to the next one, since the withdrawn tile never gets
+       tlast.
+     - serious
+     - Beat 0 of every tile carries a tile-start bit, and the interface states that rst_n may withdraw a waiting
+       beat and that the detector drops an unfinished tile on the tile-start bit.
+     - bench run with rst_n while the result port is stalled mid-tile
+   * - DR-17
+     - The first complete tile after a reset is dropped when the aligner is between tiles, and tile 0 at
+       power-up, if the write unit discards up to the next tlast after reset.
+     - serious
+     - The write unit starts at die 0, beat 0 after reset, and the early-tlast rule discards the shorter remainder
+       of an interrupted tile.
+     - bench runs with rst_n between tiles and at power-up, each followed by a tile that must match the model
