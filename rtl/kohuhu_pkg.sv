@@ -24,7 +24,7 @@ package kohuhu_pkg;
   localparam int POSITION_BITS = 48;
 
   // LANE INTERFACE
-  localparam int TAG_WIDTH     = 16;       // carried unchanged through the lane
+  localparam int TAG_WIDTH     = 1 + $clog2(POSITIONS / LANES);  // {mask write half, pair index}
   localparam int LANE_MASK_LATENCY   = 8;  // edges from the L0 load to the mask output load
   localparam int LANE_RESULT_LATENCY = 14; // edges from the L0 load to the result output load
 

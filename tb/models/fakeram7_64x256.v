@@ -1,0 +1,25 @@
+// Single-port 64 x 256 RAM with the pins of the kit's fakeram7_64x256, for simulation.
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input       [5:0]   addr_in,
+  input               we_in,
+  input       [255:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // A write replaces the word, and read data is unknown after an edge with ce_in low, as on the macro.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
