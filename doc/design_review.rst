@@ -26,8 +26,8 @@ it.
      - Mask read register overwritten while in use. Reading a mask word 16 cycles ahead into one register gave
        positions 4 to 31 of pass 2 the masks of positions 36 to 63.
      - serious
-     - A word is read with the swath read of its first pair, the halves swap every pass, and the write comes
-       from a separate write register at a phase that never meets a read.
+     - A word is read with the swath read of its first pair, the halves swap every pass, and the gather register
+       is written whole at a phase of the word period that never meets a read.
      - bench case mask_words, where pass 1 clips a different die at p and p + 32 across every word boundary
    * - DR-3
      - Synchronous reset blocked by closed clock gates. With the register file idle axil_rst_n changed nothing,

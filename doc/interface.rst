@@ -54,8 +54,9 @@ either phase of clk may be the one that axil_clk shares. The two ports may diffe
 integration, so the crossings are timed with that much more uncertainty. Both ports carry the 100 MHz scan clock
 in scan shift.
 
-Both resets are synchronous and active low. Each is sampled by a port register and fanned out by a two-stage tree
-of registers, and every clock gate of the domain is held open while the domain is in reset.
+Both resets are synchronous and active low. Each is sampled by a port register. In the clk domain the port register
+drives the stream handshake registers and a two-stage tree of registers for the rest of the core. In the axil_clk
+domain it drives the register file directly. Every clock gate of a domain is held open while the domain is in reset.
 
 =============  =====================  ============================================================================
 Reset          Minimum length         What it does alone
@@ -69,7 +70,8 @@ axil_rst_n     5 axil_clk cycles      Returns every register to its default, dro
                                       running completes with the recipe latched at its start.
 =============  =====================  ============================================================================
 
-The minimum length covers the port register, the two tree stages, the clock gate's enable latch and one edge.
+The minimum length covers the port register, the two tree stages, the clock gate's enable latch and one edge of
+the clk domain, and the same with margin in the axil_clk domain.
 
 - s_tile_tready and m_res_tvalid are low from the second clk edge at which rst_n is sampled low. Handshakes at
   the edges before that are accepted and then discarded with the rest of the tile.

@@ -164,8 +164,9 @@ fakeram7_64x256     1      64 x 256        33.25 x 46.8     mask buffer
 The mask buffer has two halves of 32 words, and a word holds the 8-bit masks of 32 positions. Each pass reads one
 half and writes the other, and the halves swap every pass, so no word is read and rewritten in the same pass. Pass 1
 reads nothing and the last pass writes nothing. A word is read in the cycle of the swath read for its first pair. The
-gather register collects 16 bits a cycle, is copied whole into a write register when complete, and that register is
-written at a fixed phase of the 16-cycle word period that never meets a read.
+gather register collects 16 bits a cycle and is written whole in the cycle after its last slot loads. That phase of
+the 16-cycle word period never meets a read, and the mask unit refuses to elaborate with a lane latency that would
+make them meet. The plan's separate write register would have cost 256 flip-flops for no gain, so it was left out.
 
 The kit's fakeram_256x64 model ORs a write into the old word, and fakeram7_64x256 ships an empty model. The project
 simulates both with its own single-port models, which replace the word on a write. Both Liberty views are typical
@@ -194,10 +195,12 @@ The core learns which clk edges are axil_clk edges from a register in the axil_c
 axil_clk edge, which the clk domain compares with its own copy. Every core event stays pending until an axil_clk edge
 has taken it. The committed recipe, the status and the counters cross as plain synchronous paths.
 
-Resets are synchronous and active low. Each is registered at its port and fanned out by two stages of registers.
-Every clock gate is open while its domain is in reset, since a synchronous reset needs an edge. The minimum length of
-five cycles of the reset's own clock covers the port register, the two tree stages, the gate's enable latch and one
-edge. The stall copies reset to "run", so a stalled result port cannot hold the pipeline through a reset.
+Resets are synchronous and active low. Each is registered at its port. In the clk domain the port register resets
+the two stream handshake registers, so that s_tile_tready and m_res_tvalid fall at the second edge, and feeds two
+stages of registers whose leaves reset the units. The register file has about 160 flip-flops, so its port register
+drives it directly and its ready and valid outputs also fall at the second edge. Every clock gate is open while its
+domain is in reset, since a synchronous reset needs an edge. The minimum length of five cycles of the reset's own
+clock covers the port register, the two tree stages, the gate's enable latch and one edge. The stall copies reset to "run", so a stalled result port cannot hold the pipeline through a reset.
 
 After rst_n the write unit starts at die 0, beat 0. A tile that the aligner was sending when the reset came is then
 shorter than 1,024 beats and ends with tlast, so the early-tlast rule discards it. The same rule gives tile 0 at
