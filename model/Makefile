@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/model
 CASES := $(ROOT)/tests/cases
 CC := gcc
 CFLAGS := -std=c99 -O2 -Wall -Wextra -pedantic
-CASE_NAMES := workload three_pass recipes edges mask_words
+CASE_NAMES := workload three_pass recipes edges mask_words wide
 
 .PHONY: all cases check clean
 

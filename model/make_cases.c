@@ -225,6 +225,22 @@ static void corner_tile(unsigned tile)
     }
 }
 
+/* Samples spread over the whole pixel range, so that the variance divider sees large V' at every c'. Half the
+   positions take only the extremes 0 and 255, the rest uniform values. */
+static void wide_tile(unsigned tile)
+{
+    for (unsigned position = 0; position < POSITIONS; position++) {
+        uint8_t *sample = data.sample[tile][position];
+        for (unsigned die = 0; die < DIES; die++) {
+            if ((position + tile) % 2 == 0) {
+                sample[die] = (uint8_t)(random_below(2) * 255);
+            } else {
+                sample[die] = (uint8_t)random_below(256);
+            }
+        }
+    }
+}
+
 /* One die far out at every position, a second one moderately out for three passes. The far die
    steps by one from position p to p + 32, so a mask word read for the wrong position changes the
    result. */
@@ -552,6 +568,15 @@ int main(int argc, char **argv)
     set_recipe(3, 3, 0x0500, 0x0280, 0x0180);
     for (unsigned tile = 0; tile < data.tiles; tile++) {
         mask_word_tile(tile);
+    }
+    finish_case(argv[1]);
+
+    /* K of 0x0700 and more can never clip eight kept dies, so every position keeps c' = 8 */
+    start_case("wide", 2, 0x6b6f687568750006ull);
+    set_recipe(0, 2, 0x0700, 0x0700, 0x0700);
+    set_recipe(1, 3, 0x0800, 0xffff, 0x0700);
+    for (unsigned tile = 0; tile < data.tiles; tile++) {
+        wide_tile(tile);
     }
     finish_case(argv[1]);
 
