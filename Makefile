@@ -1,0 +1,90 @@
+FLOW_THREADS := 7
+FLOW_BUILD := build/flow
+export FLOW_THREADS FLOW_BUILD FLOW_OVERRIDES
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/kohuhu_ref.sdc
+LIBRARY := flow/settings.tcl flow/lib.tcl
+
+.PHONY: synth floorplan pdn scan slices global_place place ci-flow check-floorplan check-slices clean-flow FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+scan: $(FLOW_BUILD)/4_scan.odb
+slices: $(FLOW_BUILD)/5_slices.odb
+global_place: $(FLOW_BUILD)/6_global_place.odb
+place: $(FLOW_BUILD)/7_detail_place.odb
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, never on a date alone. The stamp is rewritten only when the
+# hash differs, and FLOW_OVERRIDES counts as an input.
+define stamp
+	@mkdir -p $(FLOW_BUILD)
+	@{ sha256sum $(filter-out FORCE,$^); echo "overrides: $(FLOW_OVERRIDES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's log and its run time in seconds.
+define run
+	@echo "stage $(basename $(notdir $@))"
+	@start=$$(date +%s); \
+	$(1) 2>&1 | tee $(basename $@).log && \
+	echo $$(( $$(date +%s) - start )) > $(basename $@).seconds
+endef
+
+$(FLOW_BUILD)/1_synth.hash: flow/scripts/synth.tcl flow/settings.tcl $(RTL) FORCE
+	$(stamp)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.hash
+	$(call run,yosys -c flow/scripts/synth.tcl)
+
+$(FLOW_BUILD)/2_floorplan.hash: flow/scripts/floorplan.tcl $(LIBRARY) $(FLOW_BUILD)/1_synth.v FORCE
+	$(stamp)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.hash
+	$(call run,$(OPENROAD) flow/scripts/floorplan.tcl)
+
+$(FLOW_BUILD)/3_pdn.hash: flow/scripts/pdn.tcl $(LIBRARY) $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.hash
+	$(call run,$(OPENROAD) flow/scripts/pdn.tcl)
+
+$(FLOW_BUILD)/4_scan.hash: flow/scripts/scan.tcl $(LIBRARY) $(FLOW_BUILD)/3_pdn.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/4_scan.hash
+	$(call run,$(OPENROAD) flow/scripts/scan.tcl)
+
+$(FLOW_BUILD)/5_slices.hash: flow/scripts/slices.tcl $(LIBRARY) $(FLOW_BUILD)/4_scan.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/5_slices.odb: $(FLOW_BUILD)/5_slices.hash
+	$(call run,$(OPENROAD) flow/scripts/slices.tcl)
+
+$(FLOW_BUILD)/6_global_place.hash: flow/scripts/global_place.tcl $(LIBRARY) $(SDC) $(FLOW_BUILD)/5_slices.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/6_global_place.hash
+	$(call run,$(OPENROAD) flow/scripts/global_place.tcl)
+
+$(FLOW_BUILD)/7_detail_place.hash: flow/scripts/detail_place.tcl $(LIBRARY) $(SDC) $(FLOW_BUILD)/6_global_place.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/7_detail_place.hash
+	$(call run,$(OPENROAD) flow/scripts/detail_place.tcl)
+
+# CHECKS
+ci-flow: $(FLOW_BUILD)/6_global_place.odb
+	$(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/ci_checks.log
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+
+CHECK_STAGE ?= 7_detail_place
+check-floorplan:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-slices:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_slices.tcl
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,101 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. The flow names it in flow_mode and leaves scan_en free.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::flow_mode]} {
+  set mode $::flow_mode
+} else {
+  set mode func
+}
+
+if {$mode eq "func"} {
+  set core_period 889
+  set register_period 1778
+} elseif {$mode eq "scan_shift"} {
+  set core_period 10000
+  set register_period 10000
+} else {
+  error "unknown mode $mode"
+}
+
+# CLOCKS
+# axil_clk is clk divided by two outside the block, its rising edges on every other clk rising edge.
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name axil_clk -period $register_period -waveform [list 0 [expr {$register_period / 2.0}]] [get_ports axil_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The two clock ports may arrive up to 15 ps apart at integration, so every crossing carries that on top.
+set_clock_uncertainty -setup 42 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 42 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 23 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 23 -from [get_clocks axil_clk] -to [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# SCAN ENABLE
+# Sign-off holds scan_en in each mode. The flow leaves it free so that shift paths are timed and repaired.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" *]
+# The aligner abuts the west edge. In scan shift every output sees the tester's load.
+set_load [expr {$mode eq "func" ? 4 : 10}] [get_ports s_tile_tready]
+set_load 10 [get_ports {m_res_tvalid m_res_tdata* m_res_tlast s_axil_*ready s_axil_*valid s_axil_*resp* s_axil_rdata* irq scan_out*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival axil_clk]
+
+proc budget {clock delay patterns} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock -max $delay $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock -max $delay $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+}
+
+if {$mode eq "func"} {
+  # tile stream, the aligner abuts the west edge
+  budget $core_clock 355 {s_tile_*}
+
+  # result stream, the detector sits across a channel
+  budget $core_clock 400 {m_res_*}
+
+  # register interface from the far control fabric
+  budget $register_clock 980 {s_axil_* irq axil_rst_n}
+
+  # core reset
+  budget $core_clock 490 {rst_n}
+
+  # scan ports at half the core period
+  budget $core_clock [expr {$core_period / 2.0}] {scan_*}
+} else {
+  budget $core_clock 4000 {s_tile_* m_res_* rst_n scan_*}
+  budget $register_clock 4000 {s_axil_* irq axil_rst_n}
+}

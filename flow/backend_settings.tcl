@@ -1,0 +1,95 @@
+# CLOCK TREE
+# The platform's clock wire estimate is 51 ohm/um, M5 has 19, so the tree is sized for M5 with one strong buffer.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
+set macro_clock_tolerance 10        ;# ps
+set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk
+set setup_margin 0
+set hold_margin 5
+
+# ROUTING
+set overflow_limit 0
+
+# FILL
+# The filler places each flavour's own cells beside it.
+set fill_cells {}
+foreach vt [list $vt_first $vt_repair] {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_[string range $vt 0 end-2]
+  }
+}
+
+# GDS
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt [list $vt_first $vt_repair] {
+  lindex [glob $platform_dir/gds/asap7sc7p5t_28_[string range $vt 0 end-2]_*.gds] 0
+}]
+
+# CORNERS
+# Setup at SS and hold at FF in one session, for the tree and repair. Views are written one corner a session.
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::cell_libs($corner) $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_routed_stage {name} {
+  read_corner_views {slow fast}
+  read_db $::build_dir/$name.odb
+  set_layer_parasitics
+  set ::clock_tree_built 1
+  source $::sdc_file
+  set_dont_use $::dont_use
+}
+
+# Setup is repaired in the functional view, with scan_en at 0: the scan_shift period is over ten times longer, so
+# the flow's view would only chase scan_en at the core period. Hold is repaired in the flow's view, which keeps the
+# shift paths.
+proc repair_timing_both_views {} {
+  set ::SIGNOFF_MODE func
+  source $::sdc_file
+  repair_timing -setup -setup_margin $::setup_margin
+  unset ::SIGNOFF_MODE
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+# Setup and hold at each corner in the functional view, with scan_en at 0 as sign-off holds it; then cell count and area.
+proc report_backend_stage {name} {
+  set ::SIGNOFF_MODE func
+  source $::sdc_file
+  set file $::build_dir/$name.func.timing.rpt
+  set summary {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    lappend summary [format "%s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f" $corner $setup $setup_total $hold $hold_total]
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $file
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 3 >> $file
+  report_clock_skew >> $file
+
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  lappend summary [format "cells %d area %.1f um2" $cells $area]
+  foreach line $summary {
+    puts "$name func view: $line"
+  }
+  unset ::SIGNOFF_MODE
+  unset_case_analysis [get_ports scan_en]
+}

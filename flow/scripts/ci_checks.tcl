@@ -1,0 +1,113 @@
+source flow/lib.tcl
+
+read_slow_views
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_global_place"}]
+read_db $build_dir/$stage.odb
+set_layer_parasitics
+set failures {}
+
+# CONSTRAINTS THAT MATCH NOTHING
+# Every object query of the SDC must find something, so each one is counted while the file is read.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::checked_$command
+  proc ::$command {args} [format {
+    set found [checked_%1$s {*}$args]
+    if {![llength $found]} {
+      lappend ::unmatched "%1$s $args"
+    }
+    return $found
+  } $command]
+}
+source $sdc_file
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command {}
+  rename ::checked_$command ::$command
+}
+foreach query $unmatched {
+  lappend failures "constraint matches nothing: $query"
+}
+
+# UNCONSTRAINED ENDPOINTS
+estimate_parasitics -placement
+set report $build_dir/ci_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+set file [open $report]
+set lines [split [string trim [read $file]] \n]
+close $file
+foreach line $lines {
+  if {[string match Warning* $line] || [string match Error* $line]} {
+    lappend failures "check_setup: $line"
+  }
+}
+
+report_checks -unconstrained -format end -group_path_count 1000 > $build_dir/ci_unconstrained.rpt
+set file [open $build_dir/ci_unconstrained.rpt]
+set unconstrained [regexp -all -line {\(unconstrained\)\s*$} [read $file]]
+close $file
+if {$unconstrained} {
+  lappend failures "$unconstrained unconstrained paths"
+}
+
+# MACROS
+# Inside the core, on the manufacturing grid, the site grid and the rows, and clear of one another.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set macros [macro_insts]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    lappend failures "macro $name is off the site grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set another [$other getBBox]
+    if {[$box xMin] < [$another xMax] && [$another xMin] < [$box xMax] &&
+        [$box yMin] < [$another yMax] && [$another yMin] < [$box yMax]} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# SUPPLIES
+# Globally placed cells are not on their rails yet, so the grid is judged as drawn, and every supply pin by its net.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend failures "power grid $net: $message"
+  }
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  lappend failures "$open_supplies supply pins on no net"
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "ci_checks: [llength $failures] failures"
+  exit 1
+}
+puts "ci_checks: clean"

@@ -1,0 +1,23 @@
+source flow/lib.tcl
+
+open_stage 6_global_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage_timing 7_detail_place
+
+# PICTURE
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/7_detail_place.png
+
+save_stage 7_detail_place

@@ -1,0 +1,97 @@
+source flow/lib.tcl
+
+open_stage 5_slices
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density \
+  -timing_driven_net_reweight_overflow $timing_reweight_overflow
+
+# SCAN CHAINS
+# The axil_clk registers form the last chain, so no chain changes clock. The clk registers are cut into strips from
+# west to east, one a chain. A chain runs down the strip's west half and back up its east half, so that both of its
+# ends are near the scan ports on the north edge.
+set block [ord::get_db_block]
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  switch $clock {
+    clk      { lappend core_flops [list $x $y $inst] }
+    axil_clk { lappend register_flops [list $x $y $inst] }
+    default  { error "[$inst getName] has no clock port behind it" }
+  }
+}
+
+set chains {}
+set core_flops [lsort -integer -index 0 $core_flops]
+set strip_size [expr {int(ceil([llength $core_flops] / double($chain_count - 1)))}]
+for {set first 0} {$first < [llength $core_flops]} {incr first $strip_size} {
+  set strip [lrange $core_flops $first [expr {$first + $strip_size - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 1 [lrange $strip $half end]]
+  lappend chains [lmap entry [concat $down $up] { lindex $entry 2 }]
+}
+set half [expr {[llength $register_flops] / 2}]
+set register_flops [lsort -integer -index 0 $register_flops]
+set down [lsort -integer -decreasing -index 1 [lrange $register_flops 0 [expr {$half - 1}]]]
+set up [lsort -integer -index 1 [lrange $register_flops $half end]]
+lappend chains [lmap entry [concat $down $up] { lindex $entry 2 }]
+
+# A scan output is tied low in the RTL. Its tie cell and port buffer go once the chain's last QN drives it.
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} return
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_dangling $input
+  }
+}
+
+set index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  remove_dangling $tied
+  puts "scan chain $index: [llength $chain] flops"
+  incr index
+}
+
+global_connect
+estimate_parasitics -placement
+report_stage_timing 6_global_place
+
+save_stage 6_global_place
