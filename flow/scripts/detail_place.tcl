@@ -8,6 +8,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Setup is repaired with scan_en at 0, as sign-off times the functional mode. Scan flops are dont_use, so a slice
+# register far from its loads gets a buffer rather than a wider flop.
+set ::SIGNOFF_MODE func
+source $sdc_file
+repair_timing -setup
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports scan_en]
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
