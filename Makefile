@@ -12,7 +12,7 @@ RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/kohuhu_ref.sdc
 LIBRARY := flow/settings.tcl flow/lib.tcl
 
-.PHONY: synth floorplan pdn scan slices global_place place ci-flow check-floorplan check-slices clean-flow FORCE
+.PHONY: ci synth floorplan pdn scan slices global_place place ci-flow check-floorplan check-slices clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -75,6 +75,10 @@ $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/7_detail_place.hash
 	$(call run,$(OPENROAD) flow/scripts/detail_place.tcl)
 
 # CHECKS
+# The test command of every landing.
+ci:
+	scripts/ci.sh
+
 ci-flow: $(FLOW_BUILD)/6_global_place.odb
 	$(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/ci_checks.log
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
