@@ -1,0 +1,42 @@
+Runs
+====
+
+Each run that decided something, with its commit. Timing is at SS in the functional mode (scan_en held at 0) unless
+a column says otherwise. Placement figures use estimated parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - P1
+     - 57d018c
+     - detailed placement
+     - -80.3
+     - -1,557
+     - +7.8
+     - 0 (trial global route)
+     - not run
+     - 56,072, 7,341
+   * - P2
+     - d3ddf85
+     - detailed placement
+     - -2.5
+     - -12.3
+     - +7.8
+     - not run
+     - not run
+     - 56,077, 7,342
+
+Records
+-------
+
+- `P1 first placement <p1_first_placement.rst>`_
+- `P2 setup repair at placement <p2_placement_repair.rst>`_
