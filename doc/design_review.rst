@@ -21,40 +21,42 @@ it.
      - serious
      - Every swath buffer is read in every cycle, alternating its two dies, so a read serves at most two pairs.
        The port register loads at most 19 cycles after lane entry, and the pipeline uses 15.
-     - pass-latency measurement over every position at two and three passes
+     - scripts/pass_latency.sh: worst position 20 cycles at two and three passes (also at LANES = 1), passes
    * - DR-2
      - Mask read register overwritten while in use. Reading a mask word 16 cycles ahead into one register gave
        positions 4 to 31 of pass 2 the masks of positions 36 to 63.
      - serious
      - A word is read with the swath read of its first pair, the halves swap every pass, and the gather register
        is written whole at a phase of the word period that never meets a read.
-     - bench case mask_words, where pass 1 clips a different die at p and p + 32 across every word boundary
+     - bench run stalls with cases edges and mask_words, where pass 1 clips a different die at p and p + 32 across
+       every word boundary: passes
    * - DR-3
      - Synchronous reset blocked by closed clock gates. With the register file idle axil_rst_n changed nothing,
        and with m_res_tready low rst_n left m_res_tvalid high on a stale beat.
      - serious
      - Every gate is open while its domain is in reset, the stall copies reset to run, and the minimum reset
        length covers the port register, the tree, the gate and one edge.
-     - bench runs with each reset alone at its minimum length while idle and with the result port stalled;
-       four-state simulation of the control outputs after reset
+     - bench runs core_reset and register_reset, each reset alone at five cycles while idle and with the result
+       port stalled; scripts/four_state.sh on the RTL and the placed netlist: all pass
    * - DR-4
      - No way back into frame after rst_n or a framing error. rst_n at beat 441 restarted the count at 0 while
        the aligner went on at 441.
      - serious
      - An early tlast discards the partial tile, a beat 1,023 without tlast discards up to the next tlast, and a
        counter records discarded tiles. After rst_n the write unit starts at die 0, beat 0 (DR-17).
-     - bench run framing with early, late and missing tlast, and rst_n in mid-tile, each followed by good tiles
+     - bench runs framing (early, late and missing tlast) and core_reset (rst_n in mid-tile), each followed by good
+       tiles: pass
    * - DR-5
      - Single-cycle events lost or doubled between clk and axil_clk.
      - serious
      - A register in the axil_clk domain that inverts at every edge tells the clk domain which edges are
        axil_clk edges. Core events stay pending until taken, and commands act once.
-     - bench runs in both clock phases counting interrupts, W1C clears and tiles
+     - bench runs interrupts in both clock phases, counting interrupts, W1C clears and tiles: pass
    * - DR-6
      - A stall derived from tready deadlocks a receiver that waits for tvalid.
      - serious
      - The stall comes from the output skid's occupancy, and m_res_tready feeds only the skid's pop logic.
-     - bench receiver that raises tready only after tvalid, random tready, throughput with tready held high
+     - bench runs stalls (tvalid-first receiver, random tready) and workload (1,024 cycles a tile): pass
    * - DR-7
      - Hold at the macro inputs not budgeted. About 4,300 delay buffers would have filled the channel.
      - serious
@@ -64,18 +66,19 @@ it.
      - Pass and tile mixed in the pipeline at a pass change.
      - minor
      - Each pair carries a tag (set, pass, last-pass flag, mask half), and K comes from the set's latched recipe.
-     - bench run recipes, back-to-back tiles with different recipes
+     - bench run stalls with the recipes case, back-to-back tiles with different recipes: passes
    * - DR-9
      - Torn recipe when a tile starts between the writes of its registers.
      - minor
      - Staging registers, a commit write, and a latch at the first read of pass 1. Pass counts other than 2 and 3
        are refused.
-     - bench run recipes, commits while tiles stream and a refused commit
+     - bench runs stalls (commits while tiles stream, refused commits) and registers (24 commits swept around the
+       latch): pass
    * - DR-10
      - Throughput limits cannot be met at LANES = 1.
      - minor
      - No change. Two lanes are built.
-     - the workload runs' tile-cycle figures
+     - the bench's tile-cycle figures, 1,024 and 1,536 with two lanes
    * - DR-11
      - scan_en held in the flow leaves the shift paths untimed.
      - minor
@@ -102,18 +105,20 @@ it.
      - serious
      - The integration notes limit the arrival difference of the two ports to 15 ps, and the SDC adds it to the
        setup and hold uncertainty between the clocks.
-     - sign-off timing between the clocks with the added uncertainty
+     - the SDC's inter-clock uncertainty, held by sign-off's early sdc check; routed timing between the clocks
    * - DR-16
      - A reset by rst_n alone joins a partial result tile to the next one, since the withdrawn tile never gets
        tlast.
      - serious
      - Beat 0 of every tile carries a tile-start bit, and the interface states that rst_n may withdraw a waiting
        beat and that the detector drops an unfinished tile on the tile-start bit.
-     - bench run with rst_n while the result port is stalled mid-tile
+     - bench run core_reset, rst_n while the result port is stalled mid-tile, with the bench's detector model
+       dropping the unfinished tile and checking the tile-start bit: passes
    * - DR-17
      - The first complete tile after a reset is dropped when the aligner is between tiles, and tile 0 at
        power-up, if the write unit discards up to the next tlast after reset.
      - serious
      - The write unit starts at die 0, beat 0 after reset, and the early-tlast rule discards the shorter remainder
        of an interrupted tile.
-     - bench runs with rst_n between tiles and at power-up, each followed by a tile that must match the model
+     - bench run core_reset_sweep, rst_n at eight offsets around a tile's end, and tile 0 after power-up in every
+       run, each matching the model: pass
