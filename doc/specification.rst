@@ -33,8 +33,10 @@ clock_gate         wrapper of the ASAP7 integrated clock gate                   
 
 Throughput is LANES/passes positions per cycle. With two lanes a tile takes 1,024 cycles at two passes, which
 matches the input stream of 1,024 beats a tile, and 1,536 cycles at three passes, where the input is throttled.
-LANES is 2. A single lane would halve the throughput and miss both tile-cycle limits, so it is kept only as the
-fallback for an area overrun at the first synthesis.
+LANES is 2. The first synthesis of the whole design at LANES = 2 gave 55,564 cells and 6,851 um2 of cells, and
+the placed design 56,077 cells (P2). One lane takes about 25,000 cells, so LANES = 1 would place near 31,000. Two
+lanes come nearer the planned 50,000 and are the only count that meets the tile-cycle limits. The RTL also runs at
+LANES = 1 with the same read schedule, which the datapath's own simulations exercised.
 
 Statistics
 ----------
@@ -219,6 +221,10 @@ low alone stalls nothing, and a receiver that waits for m_res_tvalid cannot dead
 registered in one copy per stage group and lane, and each copy drives that group's clock gates, so the enable fans
 out to a few dozen gates and never to the registers directly.
 
+The skid holds two beats. The stall request cannot see m_res_tready, so it must assume that the beat arriving at the
+edge for which it is computed stays in the skid, and the lanes stop one edge after the request, so one more beat
+arrives after that.
+
 Every register bank with an enable sits behind a clock_gate instance: each stage group of each lane, the word, mask
 and gather registers and the register file. The gate's test enable is scan_en. The flow leaves scan_en free so that
 shift paths are timed and repaired, and sign-off's modes hold it by case analysis.
@@ -255,6 +261,10 @@ Floorplan
 
 The block is flat, one level named kohuhu_ref. The outline is a rectangle of about 1.3:1, taller than wide, at 56%
 utilization (cells, taps and macros over the core), fixed at RTL freeze from the measured area.
+
+The synthesized cells take 6,851 um2 and the nine macros 7,174 um2, and 3,584 taps come with the rows. At 56% and
+1.3:1 this gives a core of 139.32 x 181.17 um inside a die of 140.40 x 182.25 um, at 55.98% (P2). The core is
+taller than 176 um, so the swath buffers stand in two columns of four.
 
 ::
 
