@@ -68,6 +68,7 @@ proc remove_dangling {net} {
   }
 }
 
+set buffer_master [[ord::get_db] findMaster [lindex $port_buffer 0]]
 set index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -81,11 +82,19 @@ foreach chain $chains {
     set net [[$flop findITerm QN] getNet]
   }
 
+  # The chain's last QN reaches its scan output through a port buffer of its own, placed at the pin.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   remove_dangling $tied
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm [lindex $port_buffer 1]] connect $net
+  [$buffer findITerm [lindex $port_buffer 2]] connect $port_net
+  $scan_out connect $port_net
+  set pin [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [$buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
   puts "scan chain $index: [llength $chain] flops"
   incr index
 }

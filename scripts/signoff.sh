@@ -1,0 +1,50 @@
+#!/bin/bash
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-steps
+
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/signoff-steps/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/signoff-steps/$name.log:"
+    tail -15 "build/signoff-steps/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# BUILD
+# Every stage to GDS and the hand-off views; a failed build leaves nothing to judge.
+step build make finish views
+if [ $failed -ne 0 ]; then
+  echo "signoff: $passed passed, $failed failed"
+  exit 1
+fi
+
+# SIGN-OFF
+step signoff signoff run signoff/kohuhu_ref.toml -j 8
+
+# OWN CHECKS
+step scan_shift scripts/scan_shift.sh build/flow/6_final.v
+step four_state_rtl scripts/four_state.sh
+step four_state_netlist scripts/four_state.sh build/flow/6_final.v
+step slices_routed make check-slices CHECK_STAGE=10_detail_route
+step slices_eco make check-slices CHECK_STAGE=6_final
+step pass_latency scripts/pass_latency.sh
+step vt make check-vt CHECK_STAGE=6_final
+step floorplan make check-floorplan CHECK_STAGE=6_final
+step clocks make check-clocks CHECK_STAGE=6_final
+
+if [ $failed -ne 0 ]; then
+  echo "failed steps: ${missed[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
