@@ -34,9 +34,19 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - not run
      - not run
      - 56,077, 7,342
+   * - R1
+     - trial
+     - routed, whole sign-off
+     - +9.6 (all corners)
+     - 0
+     - -13.0 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 59,941, 7,786
 
 Records
 -------
 
 - `P1 first placement <p1_first_placement.rst>`_
 - `P2 setup repair at placement <p2_placement_repair.rst>`_
+- `R1 first routed database and whole sign-off run <r1_first_signoff.rst>`_
