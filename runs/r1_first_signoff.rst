@@ -39,7 +39,7 @@ Causes and fixes:
   reason.
 - Scan stitching had removed the scan outputs' port buffers. The stitching now puts a buffer at each scan output.
 - The hold misses run from scan-chain neighbours into SI pins, a few picoseconds each, and go to the ECO stage.
-- The rst_n port register hangs on a clock branch of its own near the north edge, with a weak driver, so its clock
-  pin is late and slow. That branch needs a stronger buffer in the tree stage.
+- The clock pin of the rst_n port register is 49.8 ps after the clk mean at SS and has 114 ps of slew at TT, with
+  30 more clock pins over 60 ps. The tree's drive of these pins has not been read yet, so the cause is open.
 
 The power and IR figures rest on the fakeram views, which are typical only, and are estimates.
