@@ -12,7 +12,8 @@ RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/kohuhu_ref.sdc
 LIBRARY := flow/settings.tcl flow/lib.tcl
 
-.PHONY: ci synth floorplan pdn scan slices global_place place ci-flow check-floorplan check-slices clean-flow FORCE
+.PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco finish views \
+  ci-flow check-floorplan check-slices check-vt check-clocks clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -74,10 +75,61 @@ $(FLOW_BUILD)/7_detail_place.hash: flow/scripts/detail_place.tcl $(LIBRARY) $(SD
 $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/7_detail_place.hash
 	$(call run,$(OPENROAD) flow/scripts/detail_place.tcl)
 
+BACKEND := flow/backend_settings.tcl
+VIEW_CORNERS := slow typical fast
+
+
+cts: $(FLOW_BUILD)/8_cts.odb
+global_route: $(FLOW_BUILD)/9_global_route.odb
+detail_route: $(FLOW_BUILD)/10_detail_route.odb
+eco: $(FLOW_BUILD)/10_eco.odb
+finish: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/views/kohuhu_ref.lef
+
+$(FLOW_BUILD)/8_cts.hash: flow/scripts/cts.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/7_detail_place.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/8_cts.hash
+	$(call run,$(OPENROAD) flow/scripts/cts.tcl)
+
+$(FLOW_BUILD)/9_global_route.hash: flow/scripts/global_route.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/8_cts.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.hash
+	$(call run,$(OPENROAD) flow/scripts/global_route.tcl)
+
+$(FLOW_BUILD)/10_detail_route.hash: flow/scripts/detail_route.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/9_global_route.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.hash
+	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl)
+
+$(FLOW_BUILD)/10_eco.hash: flow/scripts/eco.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_detail_route.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.hash
+	$(call run,$(OPENROAD) flow/scripts/eco.tcl)
+
+# The finishing stage writes the database, DEF, netlist and GDS together; its log is 6_final.log.
+$(FLOW_BUILD)/11_finish.hash: flow/scripts/finish.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_eco.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/11_finish.hash
+	$(call run,$(OPENROAD) flow/scripts/finish.tcl)
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@test -f $@
+
+# HAND-OFF VIEWS
+# One OpenROAD session for each corner's Liberty; the slow session also writes the LEF, netlist, SDC and SPEF.
+$(FLOW_BUILD)/views.hash: flow/scripts/views.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/views/kohuhu_ref.lef: $(FLOW_BUILD)/views.hash
+	@mkdir -p $(dir $@)
+	$(call run,for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
+
 # CHECKS
 # The test command of every landing.
 ci:
 	scripts/ci.sh
+
+# Every stage to GDS and views, the whole sign-off and the own checks; hours, outside CI.
+signoff:
+	scripts/signoff.sh
 
 ci-flow: $(FLOW_BUILD)/6_global_place.odb
 	$(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/ci_checks.log
@@ -89,6 +141,12 @@ check-floorplan:
 
 check-slices:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_slices.tcl
+
+check-vt:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_vt.tcl
+
+check-clocks:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_clocks.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

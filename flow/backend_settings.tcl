@@ -2,14 +2,17 @@
 # The platform's clock wire estimate is 51 ohm/um, M5 has 19, so the tree is sized for M5 with one strong buffer.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
+
+# Leaf nets of the first trial reached 114 ps of slew at TT against sign-off's 60 ps, on clusters that spread
+# across the channel and the north edge; smaller clusters keep each leaf wire short.
+set clock_cluster_size 12
+set clock_cluster_diameter 20
 set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
 set macro_clock_tolerance 10        ;# ps
 set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk
 set setup_margin 0
 set hold_margin 5
-
-# ROUTING
-set overflow_limit 0
+set hold_buffer BUFx2_ASAP7_75t_L
 
 # FILL
 # The filler places each flavour's own cells beside it.
@@ -44,6 +47,15 @@ proc open_routed_stage {name} {
   set ::clock_tree_built 1
   source $::sdc_file
   set_dont_use $::dont_use
+}
+
+# Extraction annotates the database only, so the timer reads its SPEF back for each corner.
+proc annotate_routed_parasitics {name corners} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::build_dir/$name.spef
+  }
 }
 
 # Setup is repaired in the functional view, with scan_en at 0: the scan_shift period is over ten times longer, so

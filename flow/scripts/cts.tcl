@@ -20,7 +20,8 @@ foreach inst [macro_insts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -13,5 +13,5 @@ check_antennas -report_file $build_dir/10_detail_route.antenna.rpt
 save_stage 10_detail_route
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+annotate_routed_parasitics 10_detail_route {slow fast}
 report_backend_stage 10_detail_route

@@ -3,45 +3,61 @@ source flow/backend_settings.tcl
 
 open_routed_stage 10_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-# REPAIR ON EXTRACTED PARASITICS
-# Only new and resized cells move: every placed cell is locked around the legalisation. The nets that the repair
-# touched are routed again from incremental guides, and the rest keep their wires.
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup $hold]
-
-if {$setup < $setup_margin || $hold < 0} {
-  set block [ord::get_db_block]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-
-  global_route -start_incremental
-  repair_timing_both_views
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
-
-  detailed_route -output_drc $build_dir/10_eco.drc.rpt -save_guide_updates -verbose 1
-  puts "10_eco: [drt::detailed_route_num_drvs] routing violations"
+annotate_routed_parasitics 10_detail_route {slow fast}
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
 }
+
+# HOLD REPAIR ON EXTRACTED PARASITICS
+global_route -start_incremental
+repair_timing_both_views
+
+# repair_timing leaves a few endpoints (RSZ-0064), scan inputs mostly. Each gets buffers on its own pin, one for
+# every 10 ps that it misses.
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set count [expr {int(ceil((-[get_property $path slack] + $hold_margin) / 10.0))}]
+  puts [format "%s: %.1f ps, %d buffers" [get_full_name $pin] [get_property $path slack] $count]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $pin -buffer_cell $hold_buffer -buffer_name hold_pin_buffer -net_name hold_pin_net
+  }
+}
+
+# LEGALISATION
+# Only new and resized cells move: every other placed cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/10_eco.congestion.rpt
+
+# DETAILED ROUTE
+# The router does not repair a routed database in place: it routes every guide again over the old wires, which
+# left about a million violations. Every signal wire goes, and all nets are routed again from their guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $build_dir/10_eco.drc.rpt -save_guide_updates -verbose 1
+puts "10_eco: [drt::detailed_route_num_drvs] routing violations"
+check_antennas -report_file $build_dir/10_eco.antenna.rpt
 
 save_stage 10_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+annotate_routed_parasitics 10_eco {slow fast}
 report_backend_stage 10_eco

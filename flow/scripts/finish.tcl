@@ -35,4 +35,6 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/6_final.def -rd i
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/route.png
 
+# Extraction drops the router's patches, so it comes after the database is written.
+annotate_routed_parasitics 11_finish {slow fast}
 report_backend_stage 11_finish

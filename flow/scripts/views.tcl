@@ -9,6 +9,13 @@ foreach lib [concat $cell_libs($corner) $macro_libs] {
 read_db $build_dir/6_final.odb
 set_layer_parasitics
 
+# Extraction annotates the database only, so the timer reads the SPEF back. Extraction has one rule set, so the
+# SPEF is the same at every corner.
+file mkdir $build_dir/views
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/views/$design.spef
+read_spef $build_dir/views/$design.spef
+
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc, so the views are written without it and the
 # parent's own drivers apply.
@@ -16,11 +23,9 @@ rename set_driving_cell set_driving_cell_of_block
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 source $sdc_file
 
 # TIMING MODEL
-file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 
 # Layout views do not depend on the corner and come from the slow session.
@@ -28,5 +33,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/views/$design.v
   file copy -force $sdc_file $build_dir/views/$design.sdc
-  write_spef $build_dir/views/$design.spef
 }
