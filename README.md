@@ -56,7 +56,7 @@ Figures that rest on the fakeram views are estimates, since those views are typi
 ## Building and testing
 
 The test command is `make ci`. It runs the model checks, sign-off's function checks (lock, design, bench, coverage,
-mutants), the pass-latency measurement, the four-state simulation, the flow through global placement with its
+mutants, goals), the pass-latency measurement, the four-state simulation, the flow through global placement with its
 checks, the floorplan and slice checks, and sign-off's early run on the placed database.
 
 The flow stages are `make synth floorplan pdn scan slices global_place place`. Each stage writes a database under
