@@ -43,6 +43,15 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0 (57 of 285 windows)
      - 59,941, 7,786
+   * - R2
+     - bb0a9cd
+     - GDS from a clean checkout, whole sign-off
+     - +1.0 (SS)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 60,180, 7,800
 
 Records
 -------
@@ -50,3 +59,4 @@ Records
 - `P1 first placement <p1_first_placement.rst>`_
 - `P2 setup repair at placement <p2_placement_repair.rst>`_
 - `R1 first routed database and whole sign-off run <r1_first_signoff.rst>`_
+- `R2 make signoff from a clean checkout <r2_clean_signoff.rst>`_

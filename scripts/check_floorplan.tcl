@@ -140,7 +140,8 @@ foreach {name bterm} $ports {
 }
 
 # ROUTING LAYERS
-# Signals stay on M2 to M7: the flow's setting, the ports and any signal wire already drawn.
+# Signals stay on M2 to M7: the flow's setting, the ports and any signal wire already drawn. Route guides are not
+# judged, since the global router leaves guides on M1 for pin access where no wire is drawn.
 if {$signal_layers ne "M2-M7"} {
   fail "signal layers are set to $signal_layers, not M2-M7"
 }
@@ -159,11 +160,6 @@ set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni $allowed} {
-      fail "net [$net getName] has a route guide on [[$guide getLayer] getName]"
-    }
-  }
   if {[$net getWire] eq "NULL"} continue
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {

@@ -6,37 +6,47 @@ over two or three passes, and sends the mean, variance, die count and mask of ea
 on a 96-bit AXI4-Stream. It is one hard macro in ASAP7 at 1.125 GHz (889 ps), with two statistics lanes, eight
 fakeram_256x64 swath buffers and one fakeram7_64x256 mask buffer.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed design of run P2 (commit d3ddf85): the swath-buffer columns on the west, the mask buffer
-against the second column, and the two lanes' bit-slice columns east of it.
+The picture is the routed design of run R2 (commit bb0a9cd): the swath-buffer columns on the west, the mask buffer
+against the second column, and the two lanes east of it. The placed picture of run P2 is runs/placed.png.
 
 ## Status
 
-The design is not signed off. The RTL, the bench, the constraints and the flow through detailed placement have
-landed, and the clock trees, routing and GDS stages are being brought up. The last figures are in the table below
-and in [runs/runs.rst](runs/runs.rst). Open items stand in [signoff/pending](signoff/pending).
+The design is not signed off. `make signoff` ran once from a clean checkout of commit bb0a9cd (run R2) and gave
+SIGNOFF FAIL: 25 checks passed, DRC, LVS, timing slack at every corner and mode, IR drop, gate-level simulation and
+equivalence among them. Three misses remain, each in [signoff/pending](signoff/pending) with its figure and cause:
+data slew on one high-fanout net (86 pins, 339 ps against 320 ps at SS), clock-pin slew at TT (10 pins, 112 ps
+against 60 ps) and the clock skew of four port registers (45.8 ps against 44.45 ps), the last two from one long
+clock net into the swath channel. The project's own checks all passed on that run. Details are in
+[runs/runs.rst](runs/runs.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Tile cycles at two passes | 1,024 | 1,024 | bench workload, commit 5be7627 |
-| Tile cycles at three passes | 1,536 | 1,536 | bench three_pass, commit 5be7627 |
-| Pass latency | 24 cycles | 20 cycles, worst position | scripts/pass_latency.sh, commit 40cddf0 |
-| Setup slack, func, SS, placed | -45 ps | -2.5 ps (TNS -12.3 ps) | P2, commit d3ddf85 |
-| Hold slack, func, SS, placed | 0 | +7.8 ps | P2, commit d3ddf85 |
-| Setup and hold, scan_shift, SS, placed | 0 | +5,565 ps, +41.5 ps | P2, commit d3ddf85 |
-| Utilization at the floorplan | 56% | 55.98% | P2, commit d3ddf85 |
-| Outline | about 1.3:1 | 140.40 x 182.25 um die, 139.32 x 181.17 um core, 1.300 | P2, commit d3ddf85 |
-| Placed cells (planned) | about 50,000 | 56,077 cells, 7,342 um2, with 3,584 taps apart | P2, commit d3ddf85 |
-| SLVT share | 35% | 0.0% placed | scripts/check_vt.tcl on P2 |
-| Bench coverage | 90% lines, branches | 100% of 508 lines, 100% of 205 branches | sign-off coverage, commit 5be7627 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants, commit 5be7627 |
-| Setup, hold, routed, every mode and corner | 0 | not yet routed | |
-| Static IR drop | 3% | not yet measured | |
-| DRC, LVS | clean | not yet run | |
-| Slice registers displaced after routing | 0 | 0 at placement | scripts/check_slices.tcl on P2 |
+| Tile cycles at two passes | 1,024 | 1,024 | R2, sign-off bench |
+| Tile cycles at three passes | 1,536 | 1,536 | R2, sign-off bench |
+| Pass latency | 24 cycles | 20 cycles, worst position | R2, scripts/pass_latency.sh |
+| Setup slack, SS, func and scan_shift | 0 | +1.0 ps func, +5,536 ps scan_shift | R2, sign-off slack |
+| Hold slack, SS and FF, both modes | 0 | +7.6 ps SS, +3.4 ps FF | R2, sign-off slack |
+| Setup slack, placed, func, SS | -45 ps | -2.0 ps (TNS -2.2 ps) | R2, detailed placement stage |
+| Clock-pin slew at TT | 60 ps | 112.4 ps, 10 pins over (open) | R2, sign-off clocks |
+| Port register skew at SS | 44.45 ps | 45.8 ps, 4 of 257 over (open) | R2, sign-off clocks |
+| Data slew at SS | 320 ps | 339 ps, 86 pins over (open) | R2, sign-off electrical |
+| Utilization at the floorplan | 56% | 55.99% | R2, scripts/check_floorplan.tcl |
+| Outline | about 1.3:1 | 140.40 x 182.25 um die, 139.32 x 181.17 um core, 1.300 | R2 |
+| Placed cells (planned) | about 50,000 | 60,180 routed, 7,800 um2, taps and fill apart | R2, sign-off placement |
+| SLVT share | 35% | 0.59% | R2, scripts/check_vt.tcl |
+| Static IR drop | 3% | 1.18% (estimate) | R2, sign-off ir |
+| Power, workload | none | 69.4 mW (estimate) | R2, sign-off power |
+| DRC, LVS, routing | clean | clean | R2, sign-off drc, lvs, routing |
+| Slice registers displaced | 0 | 0 of 2,192 after routing and after the ECO | R2, scripts/check_slices.tcl |
+| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | R2, scripts/scan_shift.sh |
+| Trees' offset at crossing registers | 30 ps | 5.1 ps SS, 19.8 ps FF | R2, scripts/check_clocks.tcl |
+| Bench coverage | 90% lines, branches | 100%, 100% | R2, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R2, sign-off mutants |
 
-Figures that rest on the fakeram views are estimates, since those views are typical only.
+Figures that rest on the fakeram views (macro timing, power, IR drop) are estimates, since those views are typical
+only. The IR drop is fed over the block's M9 pins, since the chip's feed points are not yet stated.
 
 ## Layout of the repository
 
@@ -59,7 +69,8 @@ The test command is `make ci`. It runs the model checks, sign-off's function che
 mutants, goals), the pass-latency measurement, the four-state simulation, the flow through global placement with its
 checks, the floorplan and slice checks, and sign-off's early run on the placed database.
 
-The flow stages are `make synth floorplan pdn scan slices global_place place`. Each stage writes a database under
+The flow stages are `make synth floorplan pdn scan slices global_place place cts global_route detail_route eco
+finish views`, and `make signoff` runs them all, the whole sign-off and the project's own checks, in about two hours. Each stage writes a database under
 build/flow/ and reruns only when the content of one of its inputs changes. The flow uses seven threads, pinned in
 the Makefile.
 
