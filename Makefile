@@ -148,5 +148,15 @@ check-vt:
 check-clocks:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_clocks.tcl
 
+# The sign-off feed points follow the power grid: regenerate them after a grid change, and check that the committed
+# list matches the grid that was built.
+.PHONY: feed-points check-feed-points
+feed-points: $(FLOW_BUILD)/3_pdn.odb
+	$(OPENROAD) flow/scripts/feed_points.tcl
+
+check-feed-points: $(FLOW_BUILD)/3_pdn.odb
+	FEED_POINTS=$(FLOW_BUILD)/feed_points.toml $(OPENROAD) flow/scripts/feed_points.tcl
+	diff signoff/feed_points.toml $(FLOW_BUILD)/feed_points.toml
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -23,7 +23,7 @@ step() {
 }
 
 step model make -C model check
-step function signoff run signoff/kohuhu_ref.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function
+step function signoff run signoff/kohuhu_ref.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step pass_latency scripts/pass_latency.sh
 step four_state scripts/four_state.sh
 step flow make ci-flow

@@ -42,6 +42,7 @@ step pass_latency scripts/pass_latency.sh
 step vt make check-vt CHECK_STAGE=6_final
 step floorplan make check-floorplan CHECK_STAGE=6_final
 step clocks make check-clocks CHECK_STAGE=6_final
+step feed_points make check-feed-points
 
 if [ $failed -ne 0 ]; then
   echo "failed steps: ${missed[*]}"

@@ -93,3 +93,10 @@ max = 1024
 [[goal]]
 figure = "bench_tile_cycles_3pass"
 max = 1536
+
+# OUTLINE
+# Fixed at RTL freeze: 56% starting utilization at 1.3:1, die 140.40 x 182.25 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 25588

@@ -1,4 +1,4 @@
-include = "signoff/kohuhu_ref.limits.toml"
+include = ["signoff/kohuhu_ref.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
