@@ -1,45 +1,344 @@
 Integration notes
 =================
 
-kohuhu_ref is delivered as one hard macro for each of the sixteen sensor taps. These notes give what the chip
-needs around it. They are a draft until the outline is fixed at RTL freeze.
+The block
+---------
 
-Placement and neighbours
-------------------------
+kohuhu_ref builds the reference image for one sensor tap. It takes the same 32 x 32 tile from eight dies on a
+64-bit AXI4-Stream, sends a sigma-clipped mean and variance for every position on a 96-bit AXI4-Stream, and holds
+its recipe in an AXI4-Lite register file.
 
-- The die aligner abuts the west edge. The tile stream pins are on M6 along that edge, and the aligner has 355 ps
-  of the 889 ps cycle outside the block in both directions.
-- The defect detector sits across a channel on the east side and has 400 ps outside the block in both directions.
-- The control fabric reaches the AXI4-Lite pins on the south edge, with 980 ps of the 1,778 ps axil_clk cycle
-  outside the block.
-- clk, rst_n and the scan pins are on the north edge, and axil_clk and axil_rst_n on the south edge.
+The chip carries sixteen instances of one hard macro in ASAP7, timed at 889 ps (1.125 GHz) at the SS corner. The
+outline is a rectangle of 140.40 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9 over
+the whole outline, so nothing of the chip is routed across an instance.
+
+Measured figures in these notes come from run R2, the last full build, and each stands in one place with the run
+named. Run R2 did not pass sign-off. It missed the slew limit on 86 pins of one net and left the clock-pin slew and
+the port-register skew open, as its run record (R2 make signoff from a clean checkout) gives in full.
+
+The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
+constraints and the GDS.
+
+====================  ======================
+Liberty view          Corner
+====================  ======================
+kohuhu_ref_slow       SS, 0.63 V, 100 C
+kohuhu_ref_typical    TT, 0.70 V, 25 C
+kohuhu_ref_fast       FF, 0.77 V, 0 C
+====================  ======================
+
+Pins
+~~~~
+
+Every signal pin is 0.2 um deep from the edge, 0.032 um wide on M6 and 0.024 um wide on M4 and M5. Positions are
+pin centres in block coordinates, y along the west and east edges and x along the south and north edges. A bus runs
+bit 0 first, from south to north or from west to east.
+
+=====  =====  ======================================  =====================  =========================
+Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
+=====  =====  ======================================  =====================  =========================
+west   M6     s_tile_tdata[0] to [63]                 19.344 to 156.432      2.176
+west   M6     s_tile_tlast                            158.608
+west   M6     s_tile_tready                           160.784
+west   M6     s_tile_tvalid                           162.960
+east   M4     m_res_tdata[0] to [95]                  18.972 to 158.892      1.44 or 1.488, M4 tracks
+east   M4     m_res_tlast                             160.332
+east   M4     m_res_tready                            161.820
+east   M4     m_res_tvalid                            163.308
+south  M5     s_axil_araddr[0] to [7]                 14.604 to 22.380       about 1.1 on this edge
+south  M5     s_axil_arready, s_axil_arvalid          23.484, 24.588
+south  M5     s_axil_awaddr[0] to [7]                 25.740 to 33.516
+south  M5     s_axil_awready, s_axil_awvalid          34.620, 35.724
+south  M5     s_axil_bready                           36.828
+south  M5     s_axil_bresp[0] to [1]                  37.932 to 39.084
+south  M5     s_axil_bvalid                           40.188
+south  M5     s_axil_rdata[0] to [31]                 41.292 to 75.756
+south  M5     s_axil_rready                           76.860
+south  M5     s_axil_rresp[0] to [1]                  77.964 to 79.116
+south  M5     s_axil_rvalid                           80.220
+south  M5     s_axil_wdata[0] to [31]                 81.324 to 115.788
+south  M5     s_axil_wready                           116.892
+south  M5     s_axil_wstrb[0] to [3]                  117.996 to 121.356
+south  M5     s_axil_wvalid                           122.460
+south  M5     irq                                     123.564
+south  M5     axil_clk                                124.668
+south  M5     axil_rst_n                              125.820
+north  M5     clk                                     15.660                 about 3.2 on this edge
+north  M5     rst_n                                   18.876
+north  M5     scan_en                                 22.044
+north  M5     scan_in[0] to [15]                      25.260 to 73.404
+north  M5     scan_out[0] to [15]                     76.620 to 124.764
+=====  =====  ======================================  =====================  =========================
+
+The 302 signal pins and the two supply nets are every pin of the abstract. VDD and VSS are described under Power.
+
+Neighbours and port timing
+--------------------------
+
+The die aligner abuts the west edge, and the defect detector sits across a channel on the east side. The control
+fabric reaches the register interface on the south edge. The clocks enter on opposite edges, clk from the north
+and axil_clk from the south.
+
+Every output comes from a register, and every input reaches its first register through at most the logic of a
+skid. The block's sign-off leaves the following budget to the outside of each port group.
+
+==================  ====================================  =====  ========  ================================  ========
+Group               Ports                                 Edge   Clock     Outside the block, max            min
+==================  ====================================  =====  ========  ================================  ========
+tile stream         s_tile_*                              west   clk       355 ps of 889 ps, in and out      0
+result stream       m_res_*                               east   clk       400 ps of 889 ps, in and out      0
+AXI4-Lite, irq      s_axil_*, irq, axil_rst_n             south  axil_clk  980 ps of 1,778 ps, in and out    0
+core reset          rst_n                                 north  clk       490 ps of 889 ps                  0
+scan, func mode     scan_en, scan_in, scan_out            north  clk       444.5 ps of 889 ps, in and out    0
+scan shift          every port                            all    both      4 ns of 10 ns, in and out         0
+==================  ====================================  =====  ========  ================================  ========
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock port. For an input, the
+neighbour's data must reach the pin no later than the budget after the clock edge as the block's registers see it,
+and must not change before that edge. For an output, the wire and the neighbour's setup must fit in the budget
+before the next edge at the block's registers, and the neighbour's hold must be met with the output changing at
+that edge.
+
+The chip's own timing must show, at SS and at FF, that every port meets its budget with the chip's drivers, wires
+and loads, and the block's Liberty views give the arcs inside the block from and to its clock ports. The sign-off
+inside the block assumed a BUFx2_ASAP7_75t_L driving every input, 4 fF on s_tile_tready and 10 fF on every other
+output. The views were written without that driving cell, so the chip's drivers apply. A driver weaker than that
+or a heavier load is timed by the views but lies outside what the block's electrical checks covered.
+
+The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
+arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
+The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
+every corner, which is 44.45 ps for clk. In run R2 the rst_n port register missed that by 1.4 ps at SS, at 45.8 ps
+after the mean.
+
+Timing views
+~~~~~~~~~~~~
+
+The worst arcs of each port group in the slow and fast views are tabulated below.
 
 Clocks
 ------
 
-- axil_clk is clk divided by two outside the block, with its rising edges on every other rising edge of clk.
-  Either phase is accepted.
-- The arrival of the two clock ports may differ by at most 15 ps at every corner. The block's sign-off adds this to
-  the uncertainty of every path between the two clocks, and a larger difference is not covered.
-- In scan shift both clock ports carry the same 100 MHz scan clock.
+=========  =====================  ==========  ===========  =================================================
+Clock      Port                   func        scan_shift   Source
+=========  =====================  ==========  ===========  =================================================
+clk        north, x 15.660 um     889 ps      10 ns        core clock
+axil_clk   south, x 124.668 um    1,778 ps    10 ns        clk divided by two outside the block
+=========  =====================  ==========  ===========  =================================================
+
+axil_clk is clk divided by two outside the block. Every rising edge of axil_clk must coincide with a rising edge of
+clk, and either phase is accepted, so the divider needs no particular start. The interface note (section Clocks and
+resets) states that either phase is accepted, and the specification (section Clocks, resets and modes) gives how the
+core finds the phase, from a register of the axil_clk domain that inverts at every edge.
+
+The two clock ports may arrive at most 15 ps apart, at every corner. The block's sign-off adds these 15 ps to the
+uncertainty of every path between the two clocks, giving 42 ps for setup and 23 ps for hold, and a larger
+difference is not covered. The chip's timing must check this limit itself, because the paths between the two clocks
+lie inside the block and are not in the Liberty views.
+
+The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
+measured on the final database of run R2 with the SPEF of the finishing stage, in OpenROAD with one corner's Liberty
+set loaded per run. The functional constraints were read with the clock tree marked as built, and the procedure
+mean_clock_arrival that the SDC sources gave the mean. It averages, over every register clock pin, the midpoint of the
+early and late latency, and leaves out the macros and the clock gates.
+
+=================  ==========  =============  =================  ===========
+Corner (run R2)    Clock       Mean arrival   Register arrivals  Registers
+=================  ==========  =============  =================  ===========
+SS, 0.63 V, 100 C  clk         346.0 ps       299.7 to 391.8 ps  5,679
+SS, 0.63 V, 100 C  axil_clk    371.7 ps       367.9 to 376.6 ps  162
+FF, 0.77 V, 0 C    clk         214.9 ps       184.6 to 256.0 ps  5,679
+FF, 0.77 V, 0 C    axil_clk    214.9 ps       212.4 to 218.6 ps  162
+=================  ==========  =============  =================  ===========
+
+In scan shift both clock ports carry the same 100 MHz scan clock.
 
 Resets
 ------
 
-- rst_n and axil_rst_n are synchronous to their clocks and active low. Each must stay low for at least five
-  cycles of its own clock.
-- rst_n alone withdraws a result beat that is waiting on m_res_tdata. The detector must drop an unfinished tile on
-  reset and whenever a beat arrives with the tile-start bit (bit 42) set.
+Both resets are synchronous and active low, and each is sampled by a port register. Their clocks must run while
+they are low, since a synchronous reset acts only at an edge. Each reset is timed against its own clock with the
+budgets above, so both of its edges must be synchronous to that clock.
+
+=============  =====  =================  =====================================================================
+Reset          Edge   Minimum length     What it does alone
+=============  =====  =================  =====================================================================
+rst_n          north  5 clk cycles       Clears the core. s_tile_tready and m_res_tvalid fall from the second
+                                         clk edge at which rst_n is sampled low. The tiles held in the swath
+                                         buffers, the pipeline and the result skid are discarded, the latched
+                                         recipes and the counters TILES_DONE and TILES_DISCARDED clear, and
+                                         the write unit restarts at die 0, beat 0. The register file keeps
+                                         every value.
+axil_rst_n     south  5 axil_clk cycles  Returns every register to its default, drops the AXI4-Lite ready and
+                                         valid outputs and irq from the second axil_clk edge, and abandons a
+                                         transaction in progress. A tile already running completes with the
+                                         recipe latched at its start.
+=============  =====  =================  =====================================================================
+
+Both resets together start the block as at power-up.
+
+After rst_n the first beat accepted is taken as die 0, beat 0 of a new tile. If the aligner was in the middle of a
+tile, its remainder is shorter than 1,024 beats and ends with s_tile_tlast, so the block discards it and counts it
+once in TILES_DISCARDED. The aligner does not have to restart its tile.
+
+The result stream needs care at the detector. rst_n alone withdraws a result beat that is waiting for
+m_res_tready, so m_res_tvalid can fall before the beat is taken, which AXI4-Stream does not otherwise allow. The
+tile is never finished, and no m_res_tlast comes for it. Bit 42 of m_res_tdata, the tile-start bit of the even
+position, is 1 on beat 0 of every tile and 0 on every other beat, and bit 90 is always 0. The detector must drop
+its unfinished tile:
+
+- when m_res_tvalid falls while a beat is waiting, and
+- whenever a beat arrives with bit 42 set before the previous tile's m_res_tlast.
+
+An event that the core raises while axil_rst_n is low, or within four axil_clk cycles after it rises, may be missing
+from IRQ_STATUS, while the counters still count it. The interface note (sections Clocks and resets, and Where
+requests meet) gives every case.
 
 Power
 -----
 
-- VDD and VSS pins are on M9. M8 and M9 carry the block's mesh and nothing else, and signals stay on M2 to M7.
-- The static IR drop budget of the block is 3% of the supply on each rail. The drop of the chip's own grid comes on
-  top, so the chip must feed the M9 straps at the stated points.
+The VDD and VSS pins are the block's M9 straps. M8 and M9 carry the block's power mesh and nothing else, and the
+signals stay on M2 to M7.
+
+=====  ============  =========================================  ================  ============
+Rail   M9 straps     Strap centres x (um)                       y (um)            Width (um)
+=====  ============  =========================================  ================  ============
+VSS    7, vertical   4.54 to 134.14, every 21.6                 0.531 to 181.719  1.6
+VDD    7, vertical   7.74 to 137.34, every 21.6                 0.531 to 181.719  1.6
+=====  ============  =========================================  ================  ============
+
+The chip feeds each rail from a square bump array at a pitch of 43.2 um, twice the block's strap pitch of a rail.
+Micro-bump pitches of 40 to 50 um are usual, and this pitch lets one array land on a strap of every instance that
+the chip places on the 43.2 um grid. The VDD bumps stand on every second VDD strap starting with the westernmost.
+The VSS array is offset by one strap pair in x and by half a pitch in y, so the two arrays interleave. Each bump's
+16 um pad lands on its strap over 16 um of the strap's length.
+
+=====  =====  =================================  =================================
+Rail   Bumps  Bump centres x (um)                Bump centres y (um)
+=====  =====  =================================  =================================
+VDD    16     7.74, 50.94, 94.14, 137.34         22.14, 65.34, 108.54, 151.74
+VSS    12     26.14, 69.34, 112.54               43.74, 86.94, 130.14, 173.34
+=====  =====  =================================  =================================
+
+A bump stands at every pair of an x and a y of its row. The static IR analysis feeds each rail at points every 2 um
+along the strap's centre line under each pad, nine points a bump from 8 um below to 8 um above its centre.
+
+Every instance must therefore be placed in R0 with its origin 7.74 um west and 22.14 um south of a VDD bump, that
+is, on the 43.2 um grid of the bump arrays. A mirrored or rotated instance puts its straps off the arrays, and its
+feed points would differ from those signed off. Two instances side by side are at least 172.8 um apart origin to
+origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um between them).
+
+The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
+drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
+
+Static drop at the feed points: see the run record.
+
+===========================================  ===============
+Power at the workload, typical corner        Run R2
+===========================================  ===============
+total                                        69.4 mW
+in the nine macros                           42.4 mW
+the rest (standard cells)                    27.0 mW
+===========================================  ===============
+
+The activity comes from the sign-off workload, a gate-level simulation of the final netlist that runs the
+testbench's workload test at the signed-off clock period. The IR analysis adds 1.5 mW for each of the eight swath
+buffers and 2.0 mW for the mask buffer, 14.0 mW in all, to that power. The macro figures rest on the memory
+views, which are typical only, so the power and the drop are estimates.
 
 Test
 ----
 
-- scan_en is 0 in functional mode. Sixteen chains run from scan_in[i] to scan_out[i], and the axil_clk registers
-  have chains of their own.
+Every flip-flop is a scan flip-flop on one of 16 chains from scan_in[i] to scan_out[i]. No chain mixes the two
+clocks, and the axil_clk registers form chain 15. The clk registers are cut into strips from west to east, one a
+chain, and each chain runs down the west half of its strip and back up the east half, so both its ends lie near the
+north edge.
+
+=============  ==========  ===========  ============
+Chain (R2)     Clock       Flip-flops   Inverting
+=============  ==========  ===========  ============
+0 to 13        clk         379 each     yes
+14             clk         373          yes
+15             axil_clk    162          no
+total                      5,841
+=============  ==========  ===========  ============
+
+The lengths are those printed by the stitching at global placement and match a trace of the chains on the final
+database and netlist, which found all 5,841 scan flip-flops on a chain ending at its own scan output. Every scan
+flip-flop drives its successor from QN, so a chain of odd length gives the complement of what entered it. The
+run record gives the scan-shift simulation of the final netlist through all 16 chains as passed.
+
+=============  ========  ===================================================================
+Mode           scan_en   Clock ports
+=============  ========  ===================================================================
+func           0         clk at 889 ps, axil_clk at 1,778 ps
+scan_shift     1         both carry the same scan clock, 10 ns (100 MHz)
+=============  ========  ===================================================================
+
+In functional mode the chip must hold scan_en at 0. scan_en is also the test enable of every clock gate, so a 1
+opens every gate as well as shifting the chains. scan_in is not read while scan_en is 0 but must still be driven,
+and scan_out toggles with the last register of its chain. No capture mode is timed by the block's sign-off.
+
+Slice placement
+---------------
+
+The sample, square and sum registers of each lane stage are placed by script before global placement and fixed
+there, so they survive every later step. Each stage forms one column per lane, one register per row with bit 0 at
+the south. A column holds its registers in the order of the table, each from bit 0 up, so a bit keeps its row from
+stage to stage. Lane 0 starts at y 11.34 um and lane 1 at y 123.39 um, and the x is the same for both lanes. Sites
+are the lower-left corners of the cells, in the final database of run R2.
+
+=====  ==============================================================  ==========  ==========
+Stage  Registers, from the south                                       Per lane    x (um)
+=====  ==============================================================  ==========  ==========
+L0     l0_sample                                                       64          51.948
+L1     l1_sample, l1_square                                            176         58.320
+L2     l2_sample, l2_sum, l2_square_sum                                118         64.692
+L3     l3_sample, l3_sum, l3_square_sum                                93          71.064
+L4     l4_sample, l4_sum, l4_scaled_square_sum, l4_sum_squared         113         77.490
+L5     l5_sample, l5_sum                                               75          83.862
+L6     l6_sample                                                       64          90.234
+L7     l7_sample                                                       64          98.010
+L8     l8_sample                                                       64          102.978
+L9     l9_sample, l9_square                                            176         109.350
+L10    l10_sum, l10_square_sum                                         29          115.722
+L11    l11_sum, l11_scaled_square_sum, l11_sum_squared                 49          122.958
+L12    l12_sum                                                         11          128.466
+=====  ==============================================================  ==========  ==========
+
+The two lanes hold 2,192 registers in all. The columns are spaced evenly from 4 um east of the halo of swath-buffer
+set B to a last column whose cells end 10 um inside the core's east edge. A column then steps east by sites until no
+tap cell is in its way, which moved L4 by one site and L7 and L11 by more. The sites follow from the floorplan alone
+(macros, rows and taps), so the placement and the check compute them the same way, and they stay valid on any database
+with the same floorplan.
+
+The placement runs in the flow between scan insertion and global placement (make slices), on the scan database. On a
+database after an ECO only the check is rerun. A register that the check reports can be put back at its site from
+slice_sites in the flow library and fixed again, after which its neighbours are legalized and rerouted.
+
+The check takes the database of one stage of a build folder and reports a register that has moved out of its
+column by any amount, lies more than 1 um from its site, is out of bit order within its column, or is no longer
+fixed:
+
+::
+
+    make check-slices CHECK_STAGE=10_eco
+    make check-slices FLOW_BUILD=build/my_eco CHECK_STAGE=6_final
+
+CHECK_STAGE defaults to 7_detail_place and FLOW_BUILD to build/flow. On the final database of run R2 it prints:
+
+::
+
+    check_slices: 2192 scripted registers, 0 displaced in 6_final
+
+With one register of lane 1 moved 1.08 um east and left unfixed, in a copy saved as stage 6_displaced, it prints
+the register and exits non-zero:
+
+::
+
+    DISPLACED g_lane\[1\].u_lane.l4_sum\[5\]_reg: out of its column by 1.08 um, 1.080 um from its site, no longer fixed
+    check_slices: 2192 scripted registers, 1 displaced in 6_displaced
+
+A missing database or a slice register that is not found stops the check with an error. The check finds the registers
+by name. A register that an ECO renames drops out of the check and of its count, and a clone is not checked at all, so
+the count must read 2192.
