@@ -641,6 +641,41 @@ module kohuhu_ref_tb;
     end
   end
 
+  // SET HAND-OVER
+  // Outside reset, s_tile_tready may be low only while both swath sets hold tiles whose reads have not finished.
+  // Such a tile has not yet given its last result beat, so at least two whole tiles must be held. The check waits
+  // for s_tile_tready to rise after each rst_n. +handover_tiles=3 demands one tile more, which a run with input
+  // backpressure must fail.
+  int handover_tiles;
+  bit handover_armed;
+  bit handover_reported;
+  int handover_low_cycles;
+  int handover_least;
+
+  function automatic int tiles_held();
+    return expected_tiles.size() + (result_tile != -1 ? 1 : 0);
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitors_on) begin
+      if (core_reset_edges != 0 || !rst_n) begin
+        handover_armed = 1'b0;
+      end else if (s_tile_tready) begin
+        handover_armed = 1'b1;
+        handover_reported = 1'b0;
+      end else if (handover_armed) begin
+        handover_low_cycles++;
+        if (tiles_held() < handover_least) begin
+          handover_least = tiles_held();
+        end
+        if (tiles_held() < handover_tiles && !handover_reported) begin
+          handover_reported = 1'b1;
+          fail($sformatf("s_tile_tready low with %0d whole tiles held, %0d needed", tiles_held(), handover_tiles));
+        end
+      end
+    end
+  end
+
   // Waits until every queued job is sent and every whole tile is back.
   task automatic wait_results(string what, int limit = 20000);
     int start;
@@ -2537,6 +2572,10 @@ module kohuhu_ref_tb;
     tiles_wrong = 0;
     tile_wrong = 1'b0;
     result_stall_cycles = 0;
+    handover_armed = 1'b0;
+    handover_reported = 1'b0;
+    handover_low_cycles = 0;
+    handover_least = MAX_TILES;
     recipes_ready = 0;
     refused_at = -1;
     refused_commits = 0;
@@ -2571,6 +2610,9 @@ module kohuhu_ref_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("handover_tiles=%d", handover_tiles)) begin
+      handover_tiles = 2;
+    end
     for (int stream = 0; stream < 4; stream++) begin
       random_state[stream] = {32'(seed), 32'(stream + 1)} * 64'h2545_f491_4f6c_dd1d;
     end
@@ -2590,6 +2632,10 @@ module kohuhu_ref_tb;
              test_name, tiles_sent, tiles_done_total, beats_checked, beats_wrong, tiles_wrong);
     $display("%s: %0d AXI4-Lite writes, %0d reads, %0d interrupt rises, %0d cycles", test_name, axil_writes,
              axil_reads, irq_rises, cycle);
+    if (handover_low_cycles != 0) begin
+      $display("%s: s_tile_tready low %0d cycles outside reset, with at least %0d whole tiles held", test_name,
+               handover_low_cycles, handover_least);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
