@@ -3,15 +3,16 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 
-# Leaf nets of the first trial reached 114 ps of slew at TT against sign-off's 60 ps, on clusters that spread
-# across the channel and the north edge; smaller clusters keep each leaf wire short.
 set clock_cluster_size 12
 set clock_cluster_diameter 20
+set clock_tap_buffer BUFx4f_ASAP7_75t_L
+set channel_clock_tolerance 10      ;# ps, channel registers against the mean arrival at SS
 set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
 set macro_clock_tolerance 10        ;# ps
 set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk
-set setup_margin 0
-set hold_margin 5
+# Sign-off extracts the layout afresh, and hold inside a block reads a few ps worse at the top than alone.
+set setup_margin 5
+set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_L
 
 # FILL

@@ -24,6 +24,13 @@ proc set_layer_parasitics {} {
   set_wire_rc -clock -layer $::wire_rc_clock_layer
 }
 
+# Electrical repair inside sign-off's limits. Placement estimates read a long net's slew several percent under its
+# extracted value, and a wide select left on one buffer with over a hundred loads broke the slew limit after routing.
+proc repair_electrical {} {
+  set_max_fanout $::max_fanout [current_design]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }

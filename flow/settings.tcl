@@ -109,6 +109,9 @@ set slice_tolerance 1.0
 set place_density 0.60
 set timing_reweight_overflow 64
 set wire_rc_clock_layer M5
+set max_fanout 32
+set slew_margin 20                  ;# percent under the Liberty limit
+set cap_margin 10                   ;# percent
 
 # COMMAND-LINE OVERRIDES
 # FLOW_OVERRIDES holds name and value pairs, e.g. "core_utilization 0.60".

@@ -15,7 +15,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
   }
   set results {}
   set failures {}
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach mode {func scan_shift} {
       set log $work/$stage.$corner.$mode.log
       set figures $work/$stage.$corner.$mode.figures
@@ -41,11 +41,14 @@ if {![info exists ::env(CHECK_CORNER)]} {
 
   set func [dict get $results slow func]
   puts "$stage: [dict get $func tree]"
+  dict for {clock depth} [dict get $func levels] {
+    puts "$clock: [lindex $depth 0] to [lindex $depth 1] cells from the port to a register clock pin"
+  }
   puts ""
 
   # INSERTION DELAY AND SKEW
   puts [format "%-6s %-9s %9s %8s %8s %8s %8s" corner clock registers min mean max skew]
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach clock {clk axil_clk} {
       lassign [dict get $results $corner func latency $clock] count low mean high
       puts [format "%-6s %-9s %9d %8.1f %8.1f %8.1f %8.1f" $corner $clock $count $low $mean $high [expr {$high - $low}]]
@@ -89,7 +92,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
 
   # CLOCK SLEW
   puts [format "%-6s %-10s %6s %8s %8s  %s" corner mode pins "worst" limit pin]
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach mode {func scan_shift} {
       lassign [dict get $results $corner $mode slew] count worst pin limit over
       puts [format "%-6s %-10s %6d %8.1f %8s  %s" $corner $mode $count $worst $limit $pin]
@@ -149,6 +152,33 @@ if {$built} {
   dict set figures tree "no clock tree, since no buffer or inverter drives a clock pin"
 }
 dict set figures built $built
+
+# LEVELS
+# Buffers, inverters and clock gates from each clock port to the register clock pins, fewest and most.
+foreach clock {clk axil_clk} {
+  set depth 0
+  set reached {}
+  set pending [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        set master [[$inst getMaster] getName]
+        if {$output ne "NULL" && [regexp {^(BUF|INV|ICG|HB)} $master] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+          lappend reached $depth
+        }
+      }
+    }
+    set pending $next
+    incr depth
+  }
+  dict set figures levels $clock [list [tcl::mathfunc::min {*}$reached] [tcl::mathfunc::max {*}$reached]]
+}
 
 # PLANTED DELAY
 # CHECK_AXIL_DELAY=ps adds that much source latency to axil_clk in this session only, which must move the offset

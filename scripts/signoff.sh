@@ -41,7 +41,7 @@ step slices_eco make check-slices CHECK_STAGE=6_final
 step pass_latency scripts/pass_latency.sh
 step vt make check-vt CHECK_STAGE=6_final
 step floorplan make check-floorplan CHECK_STAGE=6_final
-step clocks make check-clocks CHECK_STAGE=6_final
+step clocks make check-clocks CHECK_STAGE=6_final CHECK_SPEF=build/flow/11_finish.spef
 step feed_points make check-feed-points
 
 if [ $failed -ne 0 ]; then

@@ -37,11 +37,8 @@ proc clock_arrival {pin clock corner} {
   expr {[dict get $arrivals $clock $corner] * 1e12}
 }
 
-# MACRO CLOCK TAPS
-# Every fakeram input needs about 50 ps of hold. Each macro gets a clock buffer of its own at its pin edge, since a
-# fakeram clock pin loads 25 fF, and that buffer hangs on the ungated clk buffer whose output runs early enough for
-# the macro to clock macro_clock_lead ahead of the registers that drive its inputs at FF. Wire and buffer delay are
-# measured and the tap chosen again, three rounds.
+# TAPS
+# Every buffer output of the clk tree is a candidate tap, with its arrival at both corners.
 set taps {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -52,12 +49,76 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst getFirstOutput]
     set pin [$inst getName]/[[$output getMTerm] getName]
-    lappend taps [list $pin [$output getNet] [clock_arrival $pin clk fast] {*}[$inst getLocation]]
+    set arrivals [dict create slow [clock_arrival $pin clk slow] fast [clock_arrival $pin clk fast]]
+    lappend taps [list $pin [$output getNet] $arrivals {*}[$inst getLocation]]
     lappend pending [$output getNet]
   }
 }
 
-set macro_buffers {}
+# A new clock buffer at x y, driving the given clock pins on a net of its own.
+proc add_tap_buffer {name master x y iterms} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+# Each entry {buffer sink target x y} hangs on the tap nearest its buffer among those whose arrival plus the buffer's
+# own delay meets the target at the corner within the tolerance. Wire and buffer delay are measured and the tap chosen
+# again, three rounds.
+proc hang_on_taps {entries corner tolerance} {
+  set delays [lmap entry $entries { expr {25.0} }]
+  for {set round 0} {$round < 3} {incr round} {
+    set chosen {}
+    foreach entry $entries delay $delays {
+      lassign $entry buffer sink target buffer_x buffer_y
+      set best ""
+      foreach tap $::taps {
+        lassign $tap pin net arrivals x y
+        set arrival [dict get $arrivals $corner]
+        if {$arrival eq ""} continue
+        set miss [expr {abs($arrival + $delay - $target)}]
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        set cost [expr {$miss > $tolerance ? 1e12 * $miss + $distance : $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $pin $net $arrival]
+        }
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $best 2]
+      lappend chosen [list [lindex $best 1] [lindex $best 3]]
+    }
+    estimate_parasitics -placement
+    set delays {}
+    foreach entry $entries tap $chosen {
+      lassign $entry buffer sink target
+      lassign $tap pin tap_arrival
+      set arrival [clock_arrival $sink clk $corner]
+      puts [format "round %d %s: target %.1f ps at %s, tap %s, clock %.1f ps at SS, %.1f ps at FF" $round $sink $target \
+        $corner $pin [clock_arrival $sink clk slow] [clock_arrival $sink clk fast]]
+      lappend delays [expr {$arrival - $tap_arrival}]
+    }
+  }
+}
+
+# MACRO CLOCK TAPS
+# Every fakeram input needs about 50 ps of hold. Each macro gets a clock buffer of its own at its pin edge, since a
+# fakeram clock pin loads 25 fF, and that buffer hangs on the ungated clk buffer whose output runs early enough for
+# the macro to clock macro_clock_lead ahead of the registers that drive its inputs at FF.
+set entries {}
 set index 0
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
@@ -82,50 +143,65 @@ foreach iterm $macro_clock_pins {
   set macro_box [$inst getBBox]
   set x [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ?
     [$macro_box xMin] - [dbu [expr {$macro_halo + 1}]] : [$macro_box xMax] + [dbu [expr {$macro_halo + 1}]]}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] macro_clock_buffer_$index]
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend macro_buffers [list $inst $buffer $target $x [$pin_box yMin] 25.0]
+  set buffer [add_tap_buffer macro_clock_$index $clock_buffer $x [$pin_box yMin] [list $iterm]]
+  lappend entries [list $buffer [$inst getName]/clk $target $x [$pin_box yMin]]
   incr index
 }
+hang_on_taps $entries fast $macro_clock_tolerance
 
-for {set round 0} {$round < 3} {incr round} {
-  set placed {}
-  foreach entry $macro_buffers {
-    lassign $entry inst buffer target macro_x macro_y delay
-    set best ""
-    foreach tap $taps {
-      lassign $tap pin net arrival x y
-      if {$arrival eq ""} continue
-      set miss [expr {abs($arrival + $delay - $target)}]
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      set cost [expr {$miss > $macro_clock_tolerance ? 1e12 * $miss + $distance : $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $pin $net $arrival]
-      }
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $best 2]
-    lappend placed [list $inst $buffer $target $macro_x $macro_y [lindex $best 1] [lindex $best 3]]
-  }
-  estimate_parasitics -placement
-  set macro_buffers {}
-  foreach entry $placed {
-    lassign $entry inst buffer target macro_x macro_y tap tap_arrival
-    set pin [$inst getName]/clk
-    set arrival [clock_arrival $pin clk fast]
-    puts [format "round %d %s: target %.1f ps, tap %s, clock at FF %.1f ps, at SS %.1f ps" $round [$inst getName] \
-      $target $tap $arrival [clock_arrival $pin clk slow]]
-    lappend macro_buffers [list $inst $buffer $target $macro_x $macro_y [expr {$arrival - $tap_arrival}]]
+# SWATH CHANNEL TAPS
+# The tree reaches the registers in the channel between the two swath buffer columns (the tile stream's port
+# registers among them) only by a long wire from the lanes, which broke the clock-pin slew limit, and buffering that
+# wire made them later than the port registers' mean. They hang instead on leaf buffers of their own in the channel,
+# one for each group within the cluster diameter, driven from the tap that brings them to the mean arrival at SS.
+# Clock gates stay where the tree put them, since their registers lie further down.
+set columns [lsort -integer [lsort -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]]
+set channel_west 0
+set channel_east 0
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  if {[$box xMin] == [lindex $columns 0]} {
+    set channel_west [expr {max($channel_west, [$box xMax])}]
+  } elseif {[$box xMin] == [lindex $columns 1]} {
+    set channel_east [expr {$channel_east == 0 ? [$box xMin] : min($channel_east, [$box xMin])}]
   }
 }
+set tree_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
+foreach tap $taps {
+  dict set tree_nets [[lindex $tap 1] getName] 1
+}
+set channel_sinks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL" ||
+      ![dict exists $tree_nets [[$clock_pin getNet] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $channel_west && $x < $channel_east} {
+    lappend channel_sinks [list $y $x $clock_pin]
+  }
+}
+set groups {}
+foreach sink [lsort -integer -index 0 $channel_sinks] {
+  if {[llength $groups] && [lindex $sink 0] - [lindex $groups end 0 0] <= [dbu $clock_cluster_diameter]} {
+    lset groups end [concat [lindex $groups end] [list $sink]]
+  } else {
+    lappend groups [list $sink]
+  }
+}
+set target [mean_clock_arrival clk slow]
+set entries {}
+set index 0
+foreach group $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
+  set iterms [lmap sink $group { lindex $sink 2 }]
+  set buffer [add_tap_buffer channel_clock_$index $clock_tap_buffer $x $y $iterms]
+  set first [lindex $iterms 0]
+  lappend entries [list $buffer [[$first getInst] getName]/CLK $target $x $y]
+  puts "channel tap $index: [llength $group] registers"
+  incr index
+}
+hang_on_taps $entries slow $channel_clock_tolerance
 
 # REGISTER CLOCK BALANCE
 # axil_clk has a far smaller tree than clk. Delay buffers at its root bring its mean arrival up to clk's at SS, so

@@ -6,7 +6,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # SETUP REPAIR
 # Setup is repaired with scan_en at 0, as sign-off times the functional mode. Scan flops are dont_use, so a slice

@@ -10,16 +10,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
-# HOLD REPAIR ON EXTRACTED PARASITICS
+# REPAIR ON EXTRACTED PARASITICS
+# Slew and fanout are repaired where they arise, in placement and after global routing. This round only catches
+# what extraction reads worse than the estimates.
 global_route -start_incremental
+repair_electrical
 repair_timing_both_views
 
 # repair_timing leaves a few endpoints (RSZ-0064), scan inputs mostly. Each gets buffers on its own pin, one for
-# every 10 ps that it misses.
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+# every 10 ps that it misses the margin by, unless its setup slack could not take them.
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max $hold_margin] {
   set pin [get_property $path endpoint]
   set count [expr {int(ceil((-[get_property $path slack] + $hold_margin) / 10.0))}]
-  puts [format "%s: %.1f ps, %d buffers" [get_full_name $pin] [get_property $path slack] $count]
+  set setup_slack [get_property $pin slack_max]
+  puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" [get_full_name $pin] [get_property $path slack] \
+    $setup_slack $count]
+  if {$setup_slack < 20 * $count} continue
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins $pin -buffer_cell $hold_buffer -buffer_name hold_pin_buffer -net_name hold_pin_net
   }

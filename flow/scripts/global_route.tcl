@@ -17,7 +17,7 @@ check_antennas -report_file $build_dir/9_global_route.antenna.rpt
 # Repairs move cells, so the routes of their nets are redone incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing_both_views
 detailed_placement
 check_placement -verbose
