@@ -59,6 +59,17 @@ proc annotate_routed_parasitics {name corners} {
   }
 }
 
+# Detailed routing from the guides, the violation count and antenna check, the database, then timing on the
+# extracted parasitics. Extraction drops the router's patches, so the database is written first.
+proc route_stage {name} {
+  detailed_route -output_drc $::build_dir/$name.drc.rpt -save_guide_updates -verbose 1
+  puts "$name: [drt::detailed_route_num_drvs] routing violations"
+  check_antennas -report_file $::build_dir/$name.antenna.rpt
+  save_stage $name
+  annotate_routed_parasitics $name {slow fast}
+  report_backend_stage $name
+}
+
 # Setup is repaired in the functional view, with scan_en at 0: the scan_shift period is over ten times longer, so
 # the flow's view would only chase scan_en at the core period. Hold is repaired in the flow's view, which keeps the
 # shift paths.

@@ -24,15 +24,27 @@ module four_state_tb;
   logic        m_res_tvalid;
   logic [95:0] m_res_tdata;
   logic        m_res_tlast;
-  logic        awready;
-  logic        wready;
-  logic        bvalid;
-  logic [1:0]  bresp;
-  logic        arready;
-  logic        rvalid;
-  logic [31:0] rdata;
-  logic [1:0]  rresp;
+  logic        s_axil_awready;
+  logic        s_axil_wready;
+  logic        s_axil_bvalid;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arready;
+  logic        s_axil_rvalid;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
   logic        irq;
+  logic        m_res_tready = 1'b1;
+  logic        s_axil_awvalid = 1'b0;
+  logic [7:0]  s_axil_awaddr = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_bready = 1'b0;
+  logic        s_axil_arvalid = 1'b0;
+  logic [7:0]  s_axil_araddr = '0;
+  logic        s_axil_rready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   // axil_clk toggles at every clk rising edge, so its rising edges fall on every other one.
@@ -46,41 +58,7 @@ module four_state_tb;
     end
   end
 
-  kohuhu_ref dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .axil_clk       (axil_clk),
-    .axil_rst_n     (axil_rst_n),
-    .s_tile_tvalid  (s_tile_tvalid),
-    .s_tile_tready  (s_tile_tready),
-    .s_tile_tdata   (s_tile_tdata),
-    .s_tile_tlast   (s_tile_tlast),
-    .m_res_tvalid   (m_res_tvalid),
-    .m_res_tready   (1'b1),
-    .m_res_tdata    (m_res_tdata),
-    .m_res_tlast    (m_res_tlast),
-    .s_axil_awvalid (1'b0),
-    .s_axil_awready (awready),
-    .s_axil_awaddr  (8'h00),
-    .s_axil_wvalid  (1'b0),
-    .s_axil_wready  (wready),
-    .s_axil_wdata   (32'h0000_0000),
-    .s_axil_wstrb   (4'h0),
-    .s_axil_bvalid  (bvalid),
-    .s_axil_bready  (1'b0),
-    .s_axil_bresp   (bresp),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (arready),
-    .s_axil_araddr  (8'h00),
-    .s_axil_rvalid  (rvalid),
-    .s_axil_rready  (1'b0),
-    .s_axil_rdata   (rdata),
-    .s_axil_rresp   (rresp),
-    .irq            (irq),
-    .scan_en        (1'b0),
-    .scan_in        (16'h0000),
-    .scan_out       (scan_out)
-  );
+  kohuhu_ref dut (.*);
 
   // RESETS
   // Both start low together, unless RESET_CYCLES is 0. Each rises after its own minimum length, on a clk falling
@@ -132,11 +110,11 @@ module four_state_tb;
       core_checks++;
     end
     if (register_released >= 0 && register_edges >= register_released + SETTLE) begin
-      check("s_axil_awready", awready);
-      check("s_axil_wready", wready);
-      check("s_axil_bvalid", bvalid);
-      check("s_axil_arready", arready);
-      check("s_axil_rvalid", rvalid);
+      check("s_axil_awready", s_axil_awready);
+      check("s_axil_wready", s_axil_wready);
+      check("s_axil_bvalid", s_axil_bvalid);
+      check("s_axil_arready", s_axil_arready);
+      check("s_axil_rvalid", s_axil_rvalid);
       check("irq", irq);
       register_checks++;
     end

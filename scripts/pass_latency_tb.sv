@@ -26,20 +26,27 @@ module pass_latency_tb;
   logic        m_res_tvalid;
   logic [95:0] m_res_tdata;
   logic        m_res_tlast;
-  logic        awvalid = 1'b0;
-  logic        awready;
-  logic [7:0]  awaddr = '0;
-  logic        wvalid = 1'b0;
-  logic        wready;
-  logic [31:0] wdata = '0;
-  logic        bvalid;
-  logic        bready = 1'b0;
-  logic [1:0]  bresp;
-  logic        arready;
-  logic        rvalid;
-  logic [31:0] rdata;
-  logic [1:0]  rresp;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [7:0]  s_axil_awaddr = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arready;
+  logic        s_axil_rvalid;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
   logic        irq;
+  logic        m_res_tready = 1'b1;
+  logic [3:0]  s_axil_wstrb = 4'hF;
+  logic        s_axil_arvalid = 1'b0;
+  logic [7:0]  s_axil_araddr = '0;
+  logic        s_axil_rready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   always #1 clk = ~clk;
@@ -54,41 +61,7 @@ module pass_latency_tb;
     end
   end
 
-  kohuhu_ref dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .axil_clk       (axil_clk),
-    .axil_rst_n     (axil_rst_n),
-    .s_tile_tvalid  (s_tile_tvalid),
-    .s_tile_tready  (s_tile_tready),
-    .s_tile_tdata   (s_tile_tdata),
-    .s_tile_tlast   (s_tile_tlast),
-    .m_res_tvalid   (m_res_tvalid),
-    .m_res_tready   (1'b1),
-    .m_res_tdata    (m_res_tdata),
-    .m_res_tlast    (m_res_tlast),
-    .s_axil_awvalid (awvalid),
-    .s_axil_awready (awready),
-    .s_axil_awaddr  (awaddr),
-    .s_axil_wvalid  (wvalid),
-    .s_axil_wready  (wready),
-    .s_axil_wdata   (wdata),
-    .s_axil_wstrb   (4'hF),
-    .s_axil_bvalid  (bvalid),
-    .s_axil_bready  (bready),
-    .s_axil_bresp   (bresp),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (arready),
-    .s_axil_araddr  (8'h00),
-    .s_axil_rvalid  (rvalid),
-    .s_axil_rready  (1'b0),
-    .s_axil_rdata   (rdata),
-    .s_axil_rresp   (rresp),
-    .irq            (irq),
-    .scan_en        (1'b0),
-    .scan_in        (16'h0000),
-    .scan_out       (scan_out)
-  );
+  kohuhu_ref dut (.*);
 
   // EDGE COUNT
   // Edge n is the rising edge that sets edge_count to n.
@@ -106,26 +79,26 @@ module pass_latency_tb;
     logic data_done;
 
     @(negedge axil_clk);
-    awvalid      = 1'b1;
-    awaddr       = address;
-    wvalid       = 1'b1;
-    wdata        = data;
+    s_axil_awvalid      = 1'b1;
+    s_axil_awaddr       = address;
+    s_axil_wvalid       = 1'b1;
+    s_axil_wdata        = data;
     address_done = 1'b0;
     data_done    = 1'b0;
     while (!(address_done && data_done)) begin
-      address_done = address_done | (awvalid & awready);
-      data_done    = data_done | (wvalid & wready);
+      address_done = address_done | (s_axil_awvalid & s_axil_awready);
+      data_done    = data_done | (s_axil_wvalid & s_axil_wready);
       @(negedge axil_clk);
-      awvalid = awvalid & !address_done;
-      wvalid  = wvalid & !data_done;
+      s_axil_awvalid = s_axil_awvalid & !address_done;
+      s_axil_wvalid  = s_axil_wvalid & !data_done;
     end
 
-    bready = 1'b1;
-    while (!bvalid) begin
+    s_axil_bready = 1'b1;
+    while (!s_axil_bvalid) begin
       @(negedge axil_clk);
     end
     @(negedge axil_clk);
-    bready = 1'b0;
+    s_axil_bready = 1'b0;
   endtask
 
   // TILE STREAM

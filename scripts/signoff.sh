@@ -1,31 +1,13 @@
 #!/bin/bash
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-steps
-
-passed=0
-failed=0
-missed=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "build/signoff-steps/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/signoff-steps/$name.log:"
-    tail -15 "build/signoff-steps/$name.log" | sed 's/^/      /'
-  fi
-}
+step_logs=build/signoff-steps
+source scripts/steps.sh
 
 # BUILD
 # Every stage to GDS and the hand-off views; a failed build leaves nothing to judge.
 step build make finish views
 if [ $failed -ne 0 ]; then
-  echo "signoff: $passed passed, $failed failed"
+  summary signoff
   exit 1
 fi
 
@@ -44,8 +26,4 @@ step floorplan make check-floorplan CHECK_STAGE=6_final
 step clocks make check-clocks CHECK_STAGE=6_final CHECK_SPEF=build/flow/11_finish.spef
 step feed_points make check-feed-points
 
-if [ $failed -ne 0 ]; then
-  echo "failed steps: ${missed[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary signoff

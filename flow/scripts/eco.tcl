@@ -59,11 +59,4 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $build_dir/10_eco.drc.rpt -save_guide_updates -verbose 1
-puts "10_eco: [drt::detailed_route_num_drvs] routing violations"
-check_antennas -report_file $build_dir/10_eco.antenna.rpt
-
-save_stage 10_eco
-
-annotate_routed_parasitics 10_eco {slow fast}
-report_backend_stage 10_eco
+route_stage 10_eco
