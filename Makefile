@@ -13,7 +13,7 @@ SDC := constraints/kohuhu_ref.sdc
 LIBRARY := flow/settings.tcl flow/lib.tcl
 
 .PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco finish views \
-  ci-flow check-floorplan check-slices check-vt check-clocks clean-flow FORCE
+  ci-flow check-floorplan check-slices check-vt check-clocks check-views clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -115,12 +115,29 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(F
 	@test -f $@
 
 # HAND-OFF VIEWS
-# One OpenROAD session for each corner's Liberty; the slow session also writes the LEF, netlist, SDC and SPEF.
+# One OpenROAD session for each corner's Liberty; the slow session also writes the LEF, netlist and SPEF.
 $(FLOW_BUILD)/views.hash: flow/scripts/views.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/views/kohuhu_ref.lef: $(FLOW_BUILD)/views.hash
 	@mkdir -p $(dir $@)
 	$(call run,for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
+$(FLOW_BUILD)/views/kohuhu_ref.spef: $(FLOW_BUILD)/views/kohuhu_ref.lef
+	@test -f $@
+
+# The hand-off SDCs, one a mode, are written only once they read back the same as the project SDC.
+HANDOFF_SDC := $(FLOW_BUILD)/views/kohuhu_ref_func.sdc $(FLOW_BUILD)/views/kohuhu_ref_scan_shift.sdc
+views: $(HANDOFF_SDC)
+$(FLOW_BUILD)/handoff_sdc.hash: scripts/handoff_sdc.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb \
+  $(FLOW_BUILD)/views/kohuhu_ref.spef FORCE
+	$(stamp)
+$(FLOW_BUILD)/views/kohuhu_ref_func.sdc: $(FLOW_BUILD)/handoff_sdc.hash
+	$(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/handoff_sdc.log
+$(FLOW_BUILD)/views/kohuhu_ref_scan_shift.sdc: $(FLOW_BUILD)/views/kohuhu_ref_func.sdc
+	@test -f $@
+
+# LEF against the die and the pin plan, Liberty against the port budgets.
+check-views:
+	$(or $(PYTHON_EXE),python3) scripts/check_views.py
 
 # CHECKS
 # The test command of every landing.

@@ -25,5 +25,6 @@ step vt make check-vt CHECK_STAGE=6_final
 step floorplan make check-floorplan CHECK_STAGE=6_final
 step clocks make check-clocks CHECK_STAGE=6_final CHECK_SPEF=build/flow/11_finish.spef
 step feed_points make check-feed-points
+step views make check-views
 
 summary signoff

@@ -25,12 +25,27 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $sdc_file
 
+# REFERENCE REGISTERS
+# Port budgets count from the register nearest the mean clock arrival. Its arrival after the clock port in this
+# session, without the port drivers as in the timing model, places the budgets against the model's arcs.
+set file [open $build_dir/views/${design}_$corner.arrival w]
+foreach clock [all_clocks] {
+  set reference [dict get [lrange [at_mean_arrival [get_name $clock]] 2 end] -reference_pin]
+  set vertex [lindex [$reference vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  puts $file [format "%s %s %.3f %.3f" [get_name $clock] [get_full_name $reference] \
+    [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]]]
+}
+close $file
+
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 
-# Layout views do not depend on the corner and come from the slow session.
+# Layout views do not depend on the corner and come from the slow session. The project SDC needs the sign-off
+# installation, so the views carry the hand-off SDCs instead.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/views/$design.v
-  file copy -force $sdc_file $build_dir/views/$design.sdc
+  file delete $build_dir/views/$design.sdc
 }
