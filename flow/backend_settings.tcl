@@ -7,6 +7,7 @@ set clock_cluster_size 12
 set clock_cluster_diameter 20
 set clock_tap_buffer BUFx4f_ASAP7_75t_L
 set channel_clock_tolerance 10      ;# ps, channel registers against the mean arrival at SS
+set clock_leaf_reach 60             ;# um, register to its leaf buffer
 set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
 set macro_clock_tolerance 10        ;# ps
 set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk

@@ -203,6 +203,49 @@ foreach group $groups {
 }
 hang_on_taps $entries slow $channel_clock_tolerance
 
+# LONG LEAF WIRES
+# Some leaf nets of the gated trees still reach registers over 60 um from their buffer (lane 1's entry column among
+# them), which left their clock pins just over the slew limit at TT after routing. Registers beyond clock_leaf_reach
+# get a leaf buffer of their own on the same net, one for each group within the cluster diameter, so that their
+# gate still clocks them.
+set far {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $clock_leaf_reach]} {
+    dict lappend far [$net getName] [list $y $x $clock_pin]
+  }
+}
+set index 0
+dict for {name sinks} $far {
+  set groups {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $groups] && [lindex $sink 0] - [lindex $groups end 0 0] <= [dbu $clock_cluster_diameter]} {
+      lset groups end [concat [lindex $groups end] [list $sink]]
+    } else {
+      lappend groups [list $sink]
+    }
+  }
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
+    set buffer [add_tap_buffer leaf_clock_$index $clock_tap_buffer $x $y [lmap sink $group { lindex $sink 2 }]]
+    [$buffer findITerm A] connect [$block findNet $name]
+    puts "leaf buffer $index on $name: [llength $group] registers"
+    incr index
+  }
+}
+
 # REGISTER CLOCK BALANCE
 # axil_clk has a far smaller tree than clk. Delay buffers at its root bring its mean arrival up to clk's at SS, so
 # the crossings lose neither setup nor hold.
