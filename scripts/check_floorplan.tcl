@@ -225,6 +225,40 @@ if {$stitched} {
   puts "scan chains not stitched yet in $stage"
 }
 
+# SWATH CHANNEL
+# Reported, not judged: the cells between the two swath buffer columns, and how many of them are hold buffers.
+set columns [lsort -integer -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]
+set channel_west 0
+set channel_east 0
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  if {[$box xMin] == [lindex $columns 0]} {
+    set channel_west [expr {max($channel_west, [$box xMax])}]
+  } elseif {[$box xMin] == [lindex $columns 1]} {
+    set channel_east [expr {$channel_east == 0 ? [$box xMin] : min($channel_east, [$box xMin])}]
+  }
+}
+set channel_cells 0
+set channel_area 0
+set hold_buffers 0
+set all_hold_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+  set hold [string match hold* [$inst getName]]
+  incr all_hold_buffers $hold
+  set x [lindex [$inst getLocation] 0]
+  if {$x >= $channel_west && $x < $channel_east} {
+    incr channel_cells
+    incr channel_area [expr {[$master getWidth] * [$master getHeight]}]
+    incr hold_buffers $hold
+  }
+}
+set channel_box_area [expr {double($channel_east - $channel_west) * ([[$block getCoreArea] yMax] - [[$block getCoreArea] yMin])}]
+puts [format "swath channel %.2f um wide: %d cells, %.1f%% of its area, %d hold buffers of %d in the block" \
+  [um [expr {$channel_east - $channel_west}]] $channel_cells [expr {100.0 * $channel_area / $channel_box_area}] \
+  $hold_buffers $all_hold_buffers]
+
 foreach failure $failures {
   puts "FAIL $failure"
 }
