@@ -52,6 +52,33 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0 (57 of 285 windows)
      - 60,180, 7,800
+   * - T1
+     - 6cc5032, ECO of 6030443
+     - routed trial, whole sign-off
+     - +7.9 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 61,840, 7,943
+   * - T2
+     - e1cefc4
+     - global route trial on T1's placement
+     - -2.4 (global route)
+     - -2.9
+     - +7.2 (FF)
+     - 0
+     - not run
+     - 61,569, 7,924
+   * - R3
+     - 6cc5032, ECO of 6030443
+     - GDS from a fresh clone, whole sign-off
+     - +7.9 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 61,840, 7,943
 
 Records
 -------
@@ -60,3 +87,5 @@ Records
 - `P2 setup repair at placement <p2_placement_repair.rst>`_
 - `R1 first routed database and whole sign-off run <r1_first_signoff.rst>`_
 - `R2 make signoff from a clean checkout <r2_clean_signoff.rst>`_
+- `T1 and T2 closure trials <t1_closure_trials.rst>`_
+- `R3 make signoff with the closure fixes <r3_closure_signoff.rst>`_
