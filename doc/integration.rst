@@ -111,10 +111,80 @@ The sign-off holds every register on a port path within 5% of its clock's period
 every corner, which is 44.45 ps for clk. In run R2 the rst_n port register missed that by 1.4 ps at SS, at 45.8 ps
 after the mean.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDCs stand alone and use plain numbers only. The block's own constraints count each port budget from
+the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
+instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
+-min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF.
+
+========  ===========  ============  ===================================================
+Clock     SS late, ps  FF early, ps  Effect on the func port delays
+========  ===========  ============  ===================================================
+clk       370.6        200.3         s_tile_* inputs -max 725.6, m_res_* outputs -max 29.4
+axil_clk  397.7        200.7         s_axil_* inputs -max 1,377.7, outputs -max 582.3
+========  ===========  ============  ===================================================
+
+At another corner the reference arrival differs, and the hand-off delays are then pessimistic at the inputs and
+optimistic at the outputs. Read at SS, for example, the func SDC gives a hold slack of -125.9 ps at axil_rst_n,
+which the block meets with its own constraints. Each SDC states the reference arrivals in its header, so the
+delays can be shifted for another corner.
+
+Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints. The arrival
+at every input, the required time at every output, the worst slack at every port, the clocks and all other
+constraints agreed to within 0.001 ps.
+
 Timing views
 ~~~~~~~~~~~~
 
-The worst arcs of each port group in the slow and fast views are tabulated below.
+The table gives the worst arc of each port group in the SS and FF models against the group's budget outside the
+block. The inside time is counted from the same reference register as the budget. For setup it is the model's setup
+time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for clock
+to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These arrivals
+are measured as the model is written, without port drivers, and are 358.4 and 311.4 ps for clk and 390.9 and
+340.6 ps for axil_clk at SS, 223.7 and 195.5 ps for clk and 225.7 and 197.9 ps for axil_clk at FF.
+
+The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
+outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
+
+==================  ==========  ======  ===============  =========  =========  =========  =========
+Port group          Budget      Arc     Worst pin        SS inside  SS margin  FF inside  FF margin
+==================  ==========  ======  ===============  =========  =========  =========  =========
+Tile stream         355 of 889  setup   s_tile_tvalid    398.2      108.8      219.5      287.5
+\                               hold    s_tile_tdata[5]  -48.2      40.2       -21.5      13.5
+\                               output  s_tile_tready    242.5      264.5      145.6      361.4
+Result stream       400 of 889  setup   m_res_tready     370.4      91.6       248.3      213.7
+\                               hold    m_res_tready     -65.4      57.4       -40.5      32.5
+\                               output  m_res_tvalid     202.0      260.0      117.8      344.2
+Register interface  980 of      setup   s_axil_arvalid   226.5      544.5      123.5      647.5
+\                   1,778       hold    s_axil_rready    -17.0      9.0        -9.4       1.4
+\                               output  irq              188.8      582.2      90.3       680.7
+Core reset          490 of 889  setup   rst_n            208.9      163.1      98.3       273.7
+\                               hold    rst_n            -98.5      90.5       -36.3      28.3
+==================  ==========  ======  ===============  =========  =========  =========  =========
+
+The TT model lies between the two, with its smallest margin of 4.9 ps on the hold of s_axil_rready. The scan
+ports are not in the table, because they are timed in scan shift and the models are written in functional mode
+only. The unread inputs and tied outputs have no arc.
+
+The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. We
+traced the worst setup and hold path of every port at SS and FF, and none of them passes through a fakeram
+macro. No figure in the table is therefore an estimate.
+
+Limits of the timing model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed block with its own constraints and without port drivers, as the models are written. Its slack
+at the worst pins was 0 to 32 ps smaller than the margins in the table, so the models read more favourably than
+the block. The largest differences are at ports with a long wire between the pin and its buffer, such as
+m_res_tvalid with 49.7 ps of wire at SS, but the cause in the model has not been traced.
+
+At the register interface this matters for hold. The block's own analysis without drivers gives -12.0 ps at SS and
+-10.7 ps at FF from s_axil_rready, where the models show +9.0 and +1.4 ps, and -0.02 ps at FF on the tile stream.
+With the sign-off constraints, which put a BUFx2 on every input, the register interface keeps at least +6.0 ps of
+hold at FF. The chip should not rely on the models' hold margin at these pins and must check the hold from
+s_axil_rready and the tile stream with its own drivers.
 
 Clocks
 ------

@@ -229,6 +229,51 @@ Every register bank with an enable sits behind a clock_gate instance: each stage
 and gather registers and the register file. The gate's test enable is scan_en. The flow leaves scan_en free so that
 shift paths are timed and repaired, and sign-off's modes hold it by case analysis.
 
+Clock trees
+-----------
+
+The clk tree is built by the tree builder from BUFx12 buffers, sized for M5 wires, in clusters of at most 12 sinks
+within 20 um. Three kinds of tap are then added by the clock script, each a buffer of its own hung on the tree net
+whose arrival suits it:
+
+- each macro clock pin gets a BUFx12 at its pin edge, about 60 ps ahead of the registers that drive its inputs at FF,
+  so that the macro inputs meet their 50 ps of hold;
+- the ungated registers in the swath channel (the rst_n and s_tile_tready port registers and the write unit's valid
+  flags) get a BUFx4f in the channel at the mean clk arrival at SS, since the tree reaches the channel only by a long
+  wire from the lanes;
+- a register more than 60 um from its leaf buffer gets a BUFx4f beside it on the same net, so that its gate still
+  clocks it and its clock pin stays within the 60 ps slew limit at TT.
+
+The axil_clk tree is far smaller, and BUFx4f delay buffers at its root bring its mean arrival up to clk's at SS.
+
+As built in run R3 (from the clock report on the extracted final database), the trees hold 1,141 buffers and
+inverters. A clk register sits 6 to 14 cells below its port, counting buffers and clock gates, and an axil_clk
+register 18.
+
+======  =========  ==============  ================  =========
+Corner  Clock      Mean arrival    Range             Skew
+======  =========  ==============  ================  =========
+SS      clk        344.1 ps        298.3-387.9 ps    89.6 ps
+SS      axil_clk   369.2 ps        365.3-372.9 ps    7.7 ps
+TT      clk        260.6 ps        224.6-291.7 ps    67.1 ps
+FF      clk        213.5 ps        183.3-237.1 ps    53.9 ps
+FF      axil_clk   213.4 ps        211.2-215.8 ps    4.6 ps
+======  =========  ==============  ================  =========
+
+The registers at the crossings between the clocks are 16.9 ps apart at SS and 5.8 ps at FF. The macro clock pins
+lead their input registers by 51 to 74 ps at FF. The port registers lie within 37.7 ps of the mean, against 5% of
+the period (44.45 ps).
+
+Margins
+-------
+
+Setup is closed at SS with 27 ps of uncertainty and hold at FF with 8 ps, with 5% OCV on cells and wires and 10% on
+the typical-only fakeram views. Paths between the clocks carry 15 ps more each way (42 and 23 ps) for the arrival
+difference of the two clock ports at integration. The flow repairs to 5 ps of setup and 10 ps of hold beyond that,
+since sign-off extracts the layout afresh, and hold inside a block reads a few picoseconds worse in the chip's flat
+timing than alone. Electrical repair works to 20% under the Liberty slew limit, 10% under the capacitance limit and
+a fanout of 32, because placement estimates read a long net's slew several percent under its extracted value.
+
 Scan
 ----
 
@@ -289,6 +334,17 @@ taller than 176 um, so the swath buffers stand in two columns of four.
 - The result unit sits at the east edge, centred. The sequencer and register file sit along the south edge.
 - Macro halos are 2 um, and the channel mouths carry soft blockages.
 
+As built (run R3), the channel between the columns is 12.01 um wide and holds 2,400 cells, 12.7% of its area, of
+which 518 are hold buffers. Utilization rises from 55.99% at the floorplan to 60.3% after routing. An area of about
+20 x 40 um east of the mask unit's logic, between the lane bands, stays almost empty. Each lane's logic is held in
+its band by the slice columns, and the lanes meet only at the mask unit, the result unit and the sequencer, so no
+logic is drawn there and the placer's whitespace gathers in it.
+
+The routed design has 61,840 cells against the planned 50,000. Synthesis gave 55,555, because each lane took about
+25,000 cells against the plan's 14,000 once its multipliers and compares were mapped to the kit's small cells. Layout
+added 3,754 hold buffers, about 2,400 repair and port buffers and 1,140 clock tree cells, and repair removed about
+1,000 of the synthesized buffers.
+
 Power
 -----
 
@@ -297,3 +353,20 @@ M7 straps, which join the M8 and M9 mesh. M8 and M9 carry nothing else, and the 
 Signals use M2 to M7. The static IR drop is at most 3% of the supply on each rail, with 1.5 mW for each swath buffer
 and 2.0 mW for the mask buffer added to the workload's power. The grid is fed at points on the M9 straps where the
 chip's grid lands, and the integration notes state them.
+
+============  ===========  ============  =================  ==========================================
+Layer         Direction    Width (um)    Pitch (um)         Joins
+============  ===========  ============  =================  ==========================================
+M1, M2        horizontal   0.018         0.54 (rails)       cell rails
+M5            vertical     0.12          5.4, VDD and VSS   M2 rails, the macros' M4 supply pins
+M6            horizontal   0.288         5.4, VDD and VSS   M5, vias at a cut pitch of 0.34 x 0.08
+M7            vertical     0.544         10.8, pairs        M6 and M8
+M8            horizontal   1.6           21.6, VDD and VSS  M7 and M9, vias at a cut pitch of 0.114
+M9            vertical     1.6           21.6, VDD and VSS  the block's supply pins, seven a rail
+============  ===========  ============  =================  ==========================================
+
+Each rail is fed from a bump array of 43.2 um pitch, twice a rail's M9 strap pitch, with the VSS array offset by
+one strap pair and half a pitch. Each bump's 16 um pad lands on its strap. That gives 16 VDD and 12 VSS bumps over
+the block, which sign-off takes as points every 2 um along the strap under each pad. In run R3 the worst static drop
+was 2.78% (19.5 mV of 0.7 V at TT), at the clock buffers in the swath channel, where the nearest bump of the rail is
+about 17 um away and only the M5 and M6 straps pass between the macro columns.
