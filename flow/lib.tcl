@@ -65,6 +65,22 @@ proc macro_insts {} {
   }
 }
 
+# The channel between the two swath buffer columns: {west east} in database units.
+proc swath_channel {} {
+  set columns [lsort -integer -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]
+  set west 0
+  set east 0
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    if {[$box xMin] == [lindex $columns 0]} {
+      set west [expr {max($west, [$box xMax])}]
+    } elseif {[$box xMin] == [lindex $columns 1]} {
+      set east [expr {$east == 0 ? [$box xMin] : min($east, [$box xMin])}]
+    }
+  }
+  list $west $east
+}
+
 proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

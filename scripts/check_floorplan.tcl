@@ -227,17 +227,7 @@ if {$stitched} {
 
 # SWATH CHANNEL
 # Reported, not judged: the cells between the two swath buffer columns, and how many of them are hold buffers.
-set columns [lsort -integer -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]
-set channel_west 0
-set channel_east 0
-foreach inst [macro_insts] {
-  set box [$inst getBBox]
-  if {[$box xMin] == [lindex $columns 0]} {
-    set channel_west [expr {max($channel_west, [$box xMax])}]
-  } elseif {[$box xMin] == [lindex $columns 1]} {
-    set channel_east [expr {$channel_east == 0 ? [$box xMin] : min($channel_east, [$box xMin])}]
-  }
-}
+lassign [swath_channel] channel_west channel_east
 set channel_cells 0
 set channel_area 0
 set hold_buffers 0

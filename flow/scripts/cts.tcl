@@ -73,6 +73,24 @@ proc add_tap_buffer {name master x y iterms} {
   return $buffer
 }
 
+# Clock pins {y x iterm} in groups along y within the cluster diameter, each group as {x y iterms} with x y its
+# centroid.
+proc group_sinks {sinks} {
+  set groups {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $groups] && [lindex $sink 0] - [lindex $groups end 0 0] <= [dbu $::clock_cluster_diameter]} {
+      lset groups end [concat [lindex $groups end] [list $sink]]
+    } else {
+      lappend groups [list $sink]
+    }
+  }
+  lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}] \
+      [lmap sink $group { lindex $sink 2 }]
+  }
+}
+
 # Each entry {buffer sink target x y} hangs on the tap nearest its buffer among those whose arrival plus the buffer's
 # own delay meets the target at the corner within the tolerance. Wire and buffer delay are measured and the tap chosen
 # again, three rounds.
@@ -155,17 +173,7 @@ hang_on_taps $entries fast $macro_clock_tolerance
 # wire made them later than the port registers' mean. They hang instead on leaf buffers of their own in the channel,
 # one for each group within the cluster diameter, driven from the tap that brings them to the mean arrival at SS.
 # Clock gates stay where the tree put them, since their registers lie further down.
-set columns [lsort -integer [lsort -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]]
-set channel_west 0
-set channel_east 0
-foreach inst [macro_insts] {
-  set box [$inst getBBox]
-  if {[$box xMin] == [lindex $columns 0]} {
-    set channel_west [expr {max($channel_west, [$box xMax])}]
-  } elseif {[$box xMin] == [lindex $columns 1]} {
-    set channel_east [expr {$channel_east == 0 ? [$box xMin] : min($channel_east, [$box xMin])}]
-  }
-}
+lassign [swath_channel] channel_west channel_east
 set tree_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
 foreach tap $taps {
   dict set tree_nets [[lindex $tap 1] getName] 1
@@ -180,25 +188,15 @@ foreach inst [$block getInsts] {
     lappend channel_sinks [list $y $x $clock_pin]
   }
 }
-set groups {}
-foreach sink [lsort -integer -index 0 $channel_sinks] {
-  if {[llength $groups] && [lindex $sink 0] - [lindex $groups end 0 0] <= [dbu $clock_cluster_diameter]} {
-    lset groups end [concat [lindex $groups end] [list $sink]]
-  } else {
-    lappend groups [list $sink]
-  }
-}
 set target [mean_clock_arrival clk slow]
 set entries {}
 set index 0
-foreach group $groups {
-  set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
-  set iterms [lmap sink $group { lindex $sink 2 }]
+foreach group [group_sinks $channel_sinks] {
+  lassign $group x y iterms
   set buffer [add_tap_buffer channel_clock_$index $clock_tap_buffer $x $y $iterms]
   set first [lindex $iterms 0]
   lappend entries [list $buffer [[$first getInst] getName]/CLK $target $x $y]
-  puts "channel tap $index: [llength $group] registers"
+  puts "channel tap $index: [llength $iterms] registers"
   incr index
 }
 hang_on_taps $entries slow $channel_clock_tolerance
@@ -228,20 +226,11 @@ foreach inst [$block getInsts] {
 }
 set index 0
 dict for {name sinks} $far {
-  set groups {}
-  foreach sink [lsort -integer -index 0 $sinks] {
-    if {[llength $groups] && [lindex $sink 0] - [lindex $groups end 0 0] <= [dbu $clock_cluster_diameter]} {
-      lset groups end [concat [lindex $groups end] [list $sink]]
-    } else {
-      lappend groups [list $sink]
-    }
-  }
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
-    set buffer [add_tap_buffer leaf_clock_$index $clock_tap_buffer $x $y [lmap sink $group { lindex $sink 2 }]]
+  foreach group [group_sinks $sinks] {
+    lassign $group x y iterms
+    set buffer [add_tap_buffer leaf_clock_$index $clock_tap_buffer $x $y $iterms]
     [$buffer findITerm A] connect [$block findNet $name]
-    puts "leaf buffer $index on $name: [llength $group] registers"
+    puts "leaf buffer $index on $name: [llength $iterms] registers"
     incr index
   }
 }
