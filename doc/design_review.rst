@@ -61,8 +61,9 @@ it.
      - Hold at the macro inputs not budgeted. About 4,300 delay buffers would have filled the channel.
      - serious
      - The macro clock pins go on an earlier tap of the register tree, about 60 ps ahead at FF.
-     - run R2: hold +3.4 ps at FF and +7.6 ps at SS after routing; the clock report puts the macro clock pins 56 to
-       67 ps ahead of their input registers at FF. The hold-buffer count in the channel was not measured
+     - run R4: hold +7.9 ps at FF and +12.7 ps at SS after routing; the clock report puts the macro clock pins 50 to
+       73 ps ahead of their input registers at FF. The swath channel holds 519 of the block's 3,726 hold buffers,
+       in 2,401 cells that fill 12.7% of its area
    * - DR-8
      - Pass and tile mixed in the pipeline at a pass change.
      - minor
@@ -84,30 +85,30 @@ it.
      - scan_en held in the flow leaves the shift paths untimed.
      - minor
      - The flow leaves scan_en free, and sign-off's modes hold it by case analysis.
-     - run R2: sign-off timing in scan_shift, setup +5,536 ps and hold +7.6 ps at SS, +3.4 ps at FF
+     - run R4: sign-off timing in scan_shift, setup +5,546 ps and hold +12.7 ps at SS, +7.9 ps at FF
    * - DR-12
      - Set A cannot be crossed on M5 or M7, so the tile pins cannot sit on M4 behind it.
      - minor
      - West pins on M6, with M6 tracks kept over the macro columns.
-     - floorplan check (pin sides and layers) passes; global route of run R2 has no overflow
+     - floorplan check (pin sides and layers) passes; global route of run R4 has no overflow
    * - DR-13
      - No M7 straps, so the mesh reached the lower straps only through sparse stacked vias.
      - minor
      - Paired M7 straps join M6 to M8.
-     - run R2: sign-off grid passes and the static IR drop is 1.18%, fed over the M9 pin shapes rather than stated
-       chip feed points, which are not yet defined
+     - run R4: sign-off grid passes and the static IR drop is 2.80%, fed at the chip's bump points that the
+       integration notes state
    * - DR-14
      - Two clock trees with different insertion delays cost each crossing about 200 ps.
      - minor
      - The axil_clk tree is built to the clk tree's insertion delay.
-     - run R2: the clock report gives the trees 5.1 ps apart at SS and 19.8 ps at FF at the crossing registers
+     - run R4: the clock report gives the trees 17.9 ps apart at SS and 5.4 ps at FF at the crossing registers
    * - DR-15
      - Hold between clk and axil_clk signed off with no allowance for skew between the two clock ports. If
        axil_clk arrives 30 ps after clk, a crossing with 5 ps of hold slack at FF fails by 25 ps.
      - serious
      - The integration notes limit the arrival difference of the two ports to 15 ps, and the SDC adds it to the
        setup and hold uncertainty between the clocks.
-     - the SDC's inter-clock uncertainty, held by sign-off's sdc check; run R2 meets setup and hold between the
+     - the SDC's inter-clock uncertainty, held by sign-off's sdc check; run R4 meets setup and hold between the
        clocks with it
    * - DR-16
      - A reset by rst_n alone joins a partial result tile to the next one, since the withdrawn tile never gets

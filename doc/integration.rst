@@ -12,9 +12,9 @@ The chip carries sixteen instances of one hard macro in ASAP7, timed at 889 ps (
 outline is a rectangle of 140.40 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9 over
 the whole outline, so nothing of the chip is routed across an instance.
 
-Measured figures in these notes come from run R2, the last full build, and each stands in one place with the run
-named. Run R2 did not pass sign-off. It missed the slew limit on 86 pins of one net and left the clock-pin slew and
-the port-register skew open, as its run record (R2 make signoff from a clean checkout) gives in full.
+Measured figures in these notes come from run R4, the build of release 1.0 (commit e1cefc4), which passed
+sign-off, and each stands in one place with the run named. A few analyses were made on the database of the earlier
+run R2 and say so.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS.
@@ -108,8 +108,7 @@ or a heavier load is timed by the views but lies outside what the block's electr
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
 The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
-every corner, which is 44.45 ps for clk. In run R2 the rst_n port register missed that by 1.4 ps at SS, at 45.8 ps
-after the mean.
+every corner, which is 44.45 ps for clk. In run R4 the worst port register lay 38.1 ps from the mean.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -117,23 +116,24 @@ Hand-off constraints
 The hand-off SDCs stand alone and use plain numbers only. The block's own constraints count each port budget from
 the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
 instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
--min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF.
+-min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF. The arrivals below are
+run R4's, and each SDC names its reference registers in its header.
 
 ========  ===========  ============  ===================================================
 Clock     SS late, ps  FF early, ps  Effect on the func port delays
 ========  ===========  ============  ===================================================
-clk       370.6        200.3         s_tile_* inputs -max 725.6, m_res_* outputs -max 29.4
-axil_clk  397.7        200.7         s_axil_* inputs -max 1,377.7, outputs -max 582.3
+clk       368.9        198.6         s_tile_* inputs -max 723.9, m_res_* outputs -max 31.1
+axil_clk  396.2        199.8         s_axil_* inputs -max 1,376.2, outputs -max 583.8
 ========  ===========  ============  ===================================================
 
 At another corner the reference arrival differs, and the hand-off delays are then pessimistic at the inputs and
-optimistic at the outputs. Read at SS, for example, the func SDC gives a hold slack of -125.9 ps at axil_rst_n,
+optimistic at the outputs. Read at SS, for example, the func SDC of run R2 gave a hold slack of -125.9 ps at axil_rst_n,
 which the block meets with its own constraints. Each SDC states the reference arrivals in its header, so the
 delays can be shifted for another corner.
 
-Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints. The arrival
-at every input, the required time at every output, the worst slack at every port, the clocks and all other
-constraints agreed to within 0.001 ps.
+Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints (the views
+stage does this and keeps an SDC only if it agrees). In run R4 the arrival at every input, the required time at
+every output, the worst slack at every port, the clocks and all other constraints agreed to within 0.001 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -142,40 +142,44 @@ The table gives the worst arc of each port group in the SS and FF models against
 block. The inside time is counted from the same reference register as the budget. For setup it is the model's setup
 time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for clock
 to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These arrivals
-are measured as the model is written, without port drivers, and are 358.4 and 311.4 ps for clk and 390.9 and
-340.6 ps for axil_clk at SS, 223.7 and 195.5 ps for clk and 225.7 and 197.9 ps for axil_clk at FF.
+are measured as the model is written, without port drivers, and are 356.6 and 308.7 ps for clk and 389.3 and
+338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (run R4, late and
+early). scripts/check_views.py prints this table and fails on a negative margin.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
 outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
 
-==================  ==========  ======  ===============  =========  =========  =========  =========
-Port group          Budget      Arc     Worst pin        SS inside  SS margin  FF inside  FF margin
-==================  ==========  ======  ===============  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid    398.2      108.8      219.5      287.5
-\                               hold    s_tile_tdata[5]  -48.2      40.2       -21.5      13.5
-\                               output  s_tile_tready    242.5      264.5      145.6      361.4
-Result stream       400 of 889  setup   m_res_tready     370.4      91.6       248.3      213.7
-\                               hold    m_res_tready     -65.4      57.4       -40.5      32.5
-\                               output  m_res_tvalid     202.0      260.0      117.8      344.2
-Register interface  980 of      setup   s_axil_arvalid   226.5      544.5      123.5      647.5
-\                   1,778       hold    s_axil_rready    -17.0      9.0        -9.4       1.4
-\                               output  irq              188.8      582.2      90.3       680.7
-Core reset          490 of 889  setup   rst_n            208.9      163.1      98.3       273.7
-\                               hold    rst_n            -98.5      90.5       -36.3      28.3
-==================  ==========  ======  ===============  =========  =========  =========  =========
+==================  ==========  ======  ==================  =========  =========  =========  =========
+Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
+==================  ==========  ======  ==================  =========  =========  =========  =========
+Tile stream         355 of 889  setup   s_tile_tvalid       369.8      137.2      206.0      301.0
+\                               hold    s_tile_tdata[2]     -53.6      45.6       -23.5      15.5
+\                               output  s_tile_tready       178.6      328.4      98.4       408.6
+Result stream       400 of 889  setup   m_res_tready        376.3      85.7       230.4      231.6
+\                               hold    m_res_tready        -64.7      56.7       -33.5      25.5
+\                               output  m_res_tvalid        204.1      257.9      118.7      343.3
+Register interface  980 of      setup   s_axil_arvalid      225.5      545.5      122.8      648.2
+\                   1,778       hold    s_axil_wvalid (SS)  -30.7      22.7       -15.7      7.7
+                                        s_axil_bready (FF)
+\                               output  irq                 193.3      577.7      93.5       677.5
+Core reset          490 of 889  setup   rst_n               181.5      190.5      102.2      269.8
+\                               hold    rst_n               -70.2      62.2       -45.7      37.7
+==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The TT model lies between the two, with its smallest margin of 4.9 ps on the hold of s_axil_rready. The scan
+The table is run R4's. The TT model lies between the two, with its smallest margin of 14.6 ps on the hold of
+s_axil_bready. The scan
 ports are not in the table, because they are timed in scan shift and the models are written in functional mode
 only. The unread inputs and tied outputs have no arc.
 
-The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. We
-traced the worst setup and hold path of every port at SS and FF, and none of them passes through a fakeram
-macro. No figure in the table is therefore an estimate.
+The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On run
+R2's database we traced the worst setup and hold path of every port at SS and FF, and none of them passed through a
+fakeram macro. That trace was not repeated on run R4.
 
 Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the routed block with its own constraints and without port drivers, as the models are written. Its slack
+On run R2's database we timed the routed block with its own constraints and without port drivers, as the models
+are written. Its slack
 at the worst pins was 0 to 32 ps smaller than the margins in the table, so the models read more favourably than
 the block. The largest differences are at ports with a long wire between the pin and its buffer, such as
 m_res_tvalid with 49.7 ps of wire at SS, but the cause in the model has not been traced.
@@ -207,18 +211,20 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R2 with the SPEF of the finishing stage, in OpenROAD with one corner's Liberty
-set loaded per run. The functional constraints were read with the clock tree marked as built, and the procedure
-mean_clock_arrival that the SDC sources gave the mean. It averages, over every register clock pin, the midpoint of the
-early and late latency, and leaves out the macros and the clock gates.
+measured on the final database of run R4 with the SPEF of the finishing stage by the clock report
+(scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
+midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree to
+0.1 ps.
 
 =================  ==========  =============  =================  ===========
-Corner (run R2)    Clock       Mean arrival   Register arrivals  Registers
+Corner (run R4)    Clock       Mean arrival   Register arrivals  Registers
 =================  ==========  =============  =================  ===========
-SS, 0.63 V, 100 C  clk         346.0 ps       299.7 to 391.8 ps  5,679
-SS, 0.63 V, 100 C  axil_clk    371.7 ps       367.9 to 376.6 ps  162
-FF, 0.77 V, 0 C    clk         214.9 ps       184.6 to 256.0 ps  5,679
-FF, 0.77 V, 0 C    axil_clk    214.9 ps       212.4 to 218.6 ps  162
+SS, 0.63 V, 100 C  clk         343.8 ps       297.8 to 401.9 ps  5,679
+SS, 0.63 V, 100 C  axil_clk    370.1 ps       366.0 to 374.0 ps  162
+TT, 0.70 V, 25 C   clk         260.4 ps       224.5 to 306.8 ps  5,679
+TT, 0.70 V, 25 C   axil_clk    271.2 ps       268.3 to 274.2 ps  162
+FF, 0.77 V, 0 C    clk         213.4 ps       183.3 to 252.9 ps  5,679
+FF, 0.77 V, 0 C    axil_clk    214.0 ps       211.7 to 216.5 ps  162
 =================  ==========  =============  =================  ===========
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
@@ -301,14 +307,16 @@ origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um betw
 The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
 drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
 
-Static drop at the feed points: see the run record.
+In run R4 the worst static drop at the feed points was 2.80% of the supply on VSS (19.6 mV at TT) and 1.96% on VDD
+(13.7 mV), both at clock buffers in the swath channel (x 26.7 um), which lies between the macro columns where only
+the M5 and M6 straps reach the cells.
 
 ===========================================  ===============
-Power at the workload, typical corner        Run R2
+Power at the workload, typical corner        Run R4
 ===========================================  ===============
-total                                        69.4 mW
+total                                        69.7 mW
 in the nine macros                           42.4 mW
-the rest (standard cells)                    27.0 mW
+the rest (standard cells)                    27.2 mW
 ===========================================  ===============
 
 The activity comes from the sign-off workload, a gate-level simulation of the final netlist that runs the
@@ -325,7 +333,7 @@ chain, and each chain runs down the west half of its strip and back up the east 
 north edge.
 
 =============  ==========  ===========  ============
-Chain (R2)     Clock       Flip-flops   Inverting
+Chain (R4)     Clock       Flip-flops   Inverting
 =============  ==========  ===========  ============
 0 to 13        clk         379 each     yes
 14             clk         373          yes

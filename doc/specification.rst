@@ -246,23 +246,24 @@ whose arrival suits it:
 
 The axil_clk tree is far smaller, and BUFx4f delay buffers at its root bring its mean arrival up to clk's at SS.
 
-As built in run R3 (from the clock report on the extracted final database), the trees hold 1,141 buffers and
-inverters. A clk register sits 6 to 14 cells below its port, counting buffers and clock gates, and an axil_clk
+As built in run R4 (from the clock report on the extracted final database), the trees hold 1,147 buffers and
+inverters. A clk register sits 6 to 15 cells below its port, counting buffers and clock gates, and an axil_clk
 register 18.
 
 ======  =========  ==============  ================  =========
 Corner  Clock      Mean arrival    Range             Skew
 ======  =========  ==============  ================  =========
-SS      clk        344.1 ps        298.3-387.9 ps    89.6 ps
-SS      axil_clk   369.2 ps        365.3-372.9 ps    7.7 ps
-TT      clk        260.6 ps        224.6-291.7 ps    67.1 ps
-FF      clk        213.5 ps        183.3-237.1 ps    53.9 ps
-FF      axil_clk   213.4 ps        211.2-215.8 ps    4.6 ps
+SS      clk        343.8 ps        297.8-401.9 ps    104.2 ps
+SS      axil_clk   370.1 ps        366.0-374.0 ps    8.0 ps
+TT      clk        260.4 ps        224.5-306.8 ps    82.2 ps
+TT      axil_clk   271.2 ps        268.3-274.2 ps    5.8 ps
+FF      clk        213.4 ps        183.3-252.9 ps    69.6 ps
+FF      axil_clk   214.0 ps        211.7-216.5 ps    4.7 ps
 ======  =========  ==============  ================  =========
 
-The registers at the crossings between the clocks are 16.9 ps apart at SS and 5.8 ps at FF. The macro clock pins
-lead their input registers by 51 to 74 ps at FF. The port registers lie within 37.7 ps of the mean, against 5% of
-the period (44.45 ps).
+The registers at the crossings between the clocks are 17.9 ps apart at SS and 5.4 ps at FF. The macro clock pins
+lead their input registers by 50 to 73 ps at FF. The port registers lie within 38.1 ps of the mean, against 5% of
+the period (44.45 ps), and the worst register clock pin reads 52.3 ps of slew at TT against 60 ps.
 
 Margins
 -------
@@ -334,15 +335,15 @@ taller than 176 um, so the swath buffers stand in two columns of four.
 - The result unit sits at the east edge, centred. The sequencer and register file sit along the south edge.
 - Macro halos are 2 um, and the channel mouths carry soft blockages.
 
-As built (run R3), the channel between the columns is 12.01 um wide and holds 2,400 cells, 12.7% of its area, of
-which 518 are hold buffers. Utilization rises from 55.99% at the floorplan to 60.3% after routing. An area of about
+As built (run R4), the channel between the columns is 12.01 um wide and holds 2,401 cells, 12.7% of its area, of
+which 519 are hold buffers. Utilization rises from 55.99% at the floorplan to 60.3% after routing. An area of about
 20 x 40 um east of the mask unit's logic, between the lane bands, stays almost empty. Each lane's logic is held in
 its band by the slice columns, and the lanes meet only at the mask unit, the result unit and the sequencer, so no
 logic is drawn there and the placer's whitespace gathers in it.
 
-The routed design has 61,840 cells against the planned 50,000. Synthesis gave 55,555, because each lane took about
+The routed design of run R4 has 61,818 cells against the planned 50,000. Synthesis gave 55,555, because each lane took about
 25,000 cells against the plan's 14,000 once its multipliers and compares were mapped to the kit's small cells. Layout
-added 3,754 hold buffers, about 2,400 repair and port buffers and 1,140 clock tree cells, and repair removed about
+added 3,726 hold buffers, about 2,400 repair and port buffers and 1,150 clock tree cells, and repair removed about
 1,000 of the synthesized buffers.
 
 Power
@@ -367,6 +368,6 @@ M9            vertical     1.6           21.6, VDD and VSS  the block's supply p
 
 Each rail is fed from a bump array of 43.2 um pitch, twice a rail's M9 strap pitch, with the VSS array offset by
 one strap pair and half a pitch. Each bump's 16 um pad lands on its strap. That gives 16 VDD and 12 VSS bumps over
-the block, which sign-off takes as points every 2 um along the strap under each pad. In run R3 the worst static drop
-was 2.78% (19.5 mV of 0.7 V at TT), at the clock buffers in the swath channel, where the nearest bump of the rail is
+the block, which sign-off takes as points every 2 um along the strap under each pad. In run R4 the worst static drop
+was 2.80% (19.6 mV of 0.7 V at TT, on VSS), at the clock buffers in the swath channel, where the nearest bump of the rail is
 about 17 um away and only the M5 and M6 straps pass between the macro columns.

@@ -108,9 +108,10 @@ scripts/scan_shift.sh       Shifts through every chain of the stitched netlist, 
 Mutants
 -------
 
-At the default draw the bench catches 29 of the 30 mutants over all modules and 18 of the 20 in control logic.
-Mutant 91 of the control draw captures mask words in pass 1 as well, where no mask is used, and the mutants check
-replaces it as equivalent. Three mutants survive. None of them changes a port or a register of the interface note,
+At the default draw the bench catches 29 of the 30 mutants over all modules and 17 or 18 of the 20 in control
+logic. Mutant 91 of the control draw captures mask words in pass 1 as well, where no mask is used. The mutants check
+proved it equivalent in run R3, set it aside by rule and drew another in R4's release run (18 of 20), and left it
+undecided in R4's make signoff run, which counted it as a survivor (17 of 20). Mutants 8, 90 and 98 survive every run. None of the four changes a port or a register of the interface note,
 so no check of the bench can catch them, and they are left as they are.
 
 ======  =========================================================  ===============================================
@@ -126,6 +127,9 @@ Mutant  Change                                                     Why nothing a
         of set 0
 98      the set compare stuck at 1 in the release of set 0, so     Masked by the write unit's read-side rule,
         set 0 is also released at the last read of set 1           see below.
+91      the pass compare stuck at 1 in the mask unit's read        The lane entry takes all ones in place of the
+        capture, so mask words are also captured in pass 1         read word in pass 1. The mutants check proved
+                                                                   the mutant equivalent in run R3.
 ======  =========================================================  ===============================================
 
 Mutants 90 and 98 clear set 0's full flag early. Two places read the flag:
@@ -140,7 +144,7 @@ Mutants 90 and 98 clear set 0's full flag early. Two places read the flag:
 
 The early release is therefore always covered by the read-side rule, and the flag and the rule are redundant for
 that stretch. No write reaches set 0 sooner than in the RTL, and the ports show nothing. These reasons are argued
-from the RTL. The mutants check tried to prove each of the three mutants equivalent and could not decide it.
+from the RTL. The mutants check tried to prove mutants 8, 90 and 98 equivalent and could not decide them.
 
 Limits
 ------

@@ -79,6 +79,15 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0 (57 of 285 windows)
      - 61,840, 7,943
+   * - R4
+     - e1cefc4
+     - release 1.0, GDS from a clean checkout, whole sign-off and release run
+     - +10.8 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 61,818, 7,942
 
 Records
 -------
@@ -89,3 +98,4 @@ Records
 - `R2 make signoff from a clean checkout <r2_clean_signoff.rst>`_
 - `T1 and T2 closure trials <t1_closure_trials.rst>`_
 - `R3 make signoff with the closure fixes <r3_closure_signoff.rst>`_
+- `R4 release 1.0 <r4_release.rst>`_

@@ -1,15 +1,15 @@
 name,figure,value
 kohuhu_ref,bench_tile_cycles_2pass,1024
 kohuhu_ref,bench_tile_cycles_3pass,1536
-kohuhu_ref,cell_area_um2,7799.54
+kohuhu_ref,cell_area_um2,7941.73
 kohuhu_ref,core_area_um2,25240.6
 kohuhu_ref,die_area_um2,25587.9
 kohuhu_ref,excepted_endpoints,0
 kohuhu_ref,exceptions,1
-kohuhu_ref,hold_slack_ns,0.003382
+kohuhu_ref,hold_slack_ns,0.007873
 kohuhu_ref,period_ns,0.889
-kohuhu_ref,power_mw,69.4487
-kohuhu_ref,setup_slack_ns,0.000998
+kohuhu_ref,power_mw,69.6521
+kohuhu_ref,setup_slack_ns,0.010791
 kohuhu_ref,synth_cells,55555
 kohuhu_ref,timed_endpoints,25480
-kohuhu_ref,wire_length_um,226547
+kohuhu_ref,wire_length_um,229394
