@@ -18,7 +18,7 @@ Release 1.0 is commit e1cefc4, and the block is signed off. `make signoff` from 
 (run R4) gave SIGNOFF PASS with 29 checks passed and the five others not applicable, and every one of the project's
 own checks passed. The release run (`signoff run signoff/kohuhu_ref.toml --release`) on that build, with nothing
 open in [signoff/pending](signoff/pending), gave SIGNOFF PASS as well (29 passed). Every figure below is run R4's, and
-[runs/r4_release.rst](runs/r4_release.rst) records it.
+the [release record](runs/r4_release.rst) gives it in full.
 
 Nothing is open in the pending list. Commits after e1cefc4 add the run records and documents, and one of them
 (cb039e4) folds two repeated blocks of the clock tree script into procedures. The tree stage rerun with it on R4's
@@ -53,7 +53,7 @@ the register interface in the Liberty views, which the integration notes ask the
 Figures that rest on the fakeram views (macro timing, power, IR drop) are estimates, since those views are typical
 only. The IR drop is fed at the points where the chip's bump array lands on the block's M9 straps, as the
 integration notes state. The four surviving mutants change nothing at a port or a named register, and the test plan
-says why. Every run is in [runs/runs.rst](runs/runs.rst).
+says why. Every run that decided something is in the [run table](runs/runs.rst).
 
 ## Building the views and signing off
 
