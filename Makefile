@@ -1,6 +1,15 @@
 FLOW_THREADS := 7
+
+# VARIANTS
+# VARIANT names a derivative in flow/variants, built in a folder of its own; empty builds the released block.
+VARIANT ?=
+ifeq ($(VARIANT),)
 FLOW_BUILD := build/flow
-export FLOW_THREADS FLOW_BUILD FLOW_OVERRIDES
+else
+FLOW_BUILD := build/$(VARIANT)
+endif
+FLOW_VARIANT := $(VARIANT)
+export FLOW_THREADS FLOW_BUILD FLOW_OVERRIDES FLOW_VARIANT VARIANT
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -10,7 +19,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/kohuhu_ref.sdc
-LIBRARY := flow/settings.tcl flow/lib.tcl
+LIBRARY := flow/settings.tcl flow/lib.tcl $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
 
 .PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco finish views \
   ci-flow check-floorplan check-slices check-vt check-clocks check-views clean-flow FORCE
@@ -168,12 +177,22 @@ check-clocks:
 # The sign-off feed points follow the power grid: regenerate them after a grid change, and check that the committed
 # list matches the grid that was built.
 .PHONY: feed-points check-feed-points
+FEED_POINTS := signoff/feed_points$(if $(VARIANT),_$(VARIANT)).toml
 feed-points: $(FLOW_BUILD)/3_pdn.odb
-	$(OPENROAD) flow/scripts/feed_points.tcl
+	FEED_POINTS=$(FEED_POINTS) $(OPENROAD) flow/scripts/feed_points.tcl
 
 check-feed-points: $(FLOW_BUILD)/3_pdn.odb
 	FEED_POINTS=$(FLOW_BUILD)/feed_points.toml $(OPENROAD) flow/scripts/feed_points.tcl
-	diff signoff/feed_points.toml $(FLOW_BUILD)/feed_points.toml
+	diff $(FEED_POINTS) $(FLOW_BUILD)/feed_points.toml
+
+# The released block must rebuild exactly: its stages' DEFs against the digests committed from the release build.
+.PHONY: check-layout record-layout
+LAYOUT_STAGES ?= 6_global_place 7_detail_place 6_final
+check-layout:
+	LAYOUT_STAGES="$(LAYOUT_STAGES)" $(OPENROAD) scripts/layout_digest.tcl
+
+record-layout:
+	LAYOUT_RECORD=1 LAYOUT_STAGES="$(LAYOUT_STAGES)" $(OPENROAD) scripts/layout_digest.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

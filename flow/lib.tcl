@@ -65,20 +65,28 @@ proc macro_insts {} {
   }
 }
 
-# The channel between the two swath buffer columns: {west east} in database units.
-proc swath_channel {} {
-  set columns [lsort -integer -unique [lmap inst [macro_insts] { [$inst getBBox] xMin }]]
-  set west 0
-  set east 0
+# The channels between facing swath buffer columns, from the west: {west east bottom top} in database units each,
+# over the height of the columns. A column whose buffers face east (MY) opens a channel that the next one closes.
+proc swath_channels {} {
+  set columns {}
   foreach inst [macro_insts] {
-    set box [$inst getBBox]
-    if {[$box xMin] == [lindex $columns 0]} {
-      set west [expr {max($west, [$box xMax])}]
-    } elseif {[$box xMin] == [lindex $columns 1]} {
-      set east [expr {$east == 0 ? [$box xMin] : min($east, [$box xMin])}]
+    if {[[$inst getMaster] getName] ne [lindex $::macro_masters 0]} continue
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
+  set channels {}
+  set opening {}
+  foreach x [lsort -integer [dict keys $columns]] {
+    set insts [dict get $columns $x]
+    if {[llength $opening]} {
+      set boxes [lmap inst [concat $opening $insts] { $inst getBBox }]
+      lappend channels [list [[[lindex $opening 0] getBBox] xMax] $x \
+        [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]
+      set opening {}
+    } elseif {[[lindex $insts 0] getOrient] eq "MY"} {
+      set opening $insts
     }
   }
-  list $west $east
+  return $channels
 }
 
 proc um {value} {
@@ -90,10 +98,11 @@ proc dbu {value} {
 }
 
 # SLICE SITES
-# The database keeps the netlist's escaped brackets in instance names. Every scripted lane register with its site: {instance x y orientation}, in database units. Lane 0 takes the south
-# band and lane 1 the north band. A lane's columns share the row of bit 0, so a register bit keeps its row from
-# stage to stage, and the columns step east from set B's back. A column moves east by sites until no tap is in its
-# way. The placement and the check both call this, so the sites follow from the floorplan alone.
+# Every scripted lane register with its site: {instance x y orientation}, in database units. The database keeps the
+# netlist's escaped brackets in instance names. Lane 0 takes the south band and lane 1 the north band, which ends at
+# the core's north edge or under the swath buffers. A lane's columns share the row of bit 0, so a register bit keeps
+# its row from stage to stage, and the columns step east from the macros' backs. A column moves east by sites until
+# no tap is in its way. The placement and the check both call this, so the sites follow from the floorplan alone.
 proc slice_sites {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -115,9 +124,26 @@ proc slice_sites {} {
       set lanes($prefix) 1
     } elseif {[$master getName] eq $::tap_cell} {
       lappend taps [$inst getBBox]
-    } elseif {[$master getName] eq [lindex $::macro_masters 0]} {
-      set back [expr {max($back, [[$inst getBBox] xMax])}]
     }
+  }
+
+  # The lanes start east of set B's back, or where they hang below the swath buffers, east of the macros under them.
+  set ceiling [$core yMax]
+  foreach inst [macro_insts] {
+    if {[[$inst getMaster] getName] eq [lindex $::macro_masters 0]} {
+      set back [expr {max($back, [[$inst getBBox] xMax])}]
+      set ceiling [expr {min($ceiling, [[$inst getBBox] yMin] - [dbu $::macro_halo])}]
+    }
+  }
+  if {$::slice_ceiling eq "swath"} {
+    set back 0
+    foreach inst [macro_insts] {
+      if {[[$inst getBBox] yMax] < $ceiling} {
+        set back [expr {max($back, [[$inst getBBox] xMax])}]
+      }
+    }
+  } else {
+    set ceiling [$core yMax]
   }
 
   set flop_width [[[ord::get_db] findMaster $::scan_flop] getWidth]
@@ -148,7 +174,7 @@ proc slice_sites {} {
     if {$lane == 0} {
       set bottom [expr {[$core yMin] + $edge}]
     } else {
-      set bottom [expr {[$core yMax] - $edge - $tallest * $row_height}]
+      set bottom [expr {$ceiling - $edge - $tallest * $row_height}]
     }
     set bottom [expr {[$core yMin] + $row_height * (($bottom - [$core yMin]) / $row_height)}]
 

@@ -54,6 +54,8 @@ set macro_halo 2.0
 set swath_channel 12.0              ;# set A pin edge to set B pin edge
 set channel_blockage_depth 6.0      ;# soft blockage into each channel mouth
 set min_column_height 176.0         ;# below this the swath buffers go two by two
+set swath_arrangement columns       ;# columns: two columns of four, pairs: two by two with two channels
+set mask_position set_b             ;# set_b: against set B's back, west_corner: the core's south-west corner
 set tap_distance 25
 
 # PINS
@@ -64,6 +66,7 @@ set pin_sides {
   north {clk rst_n scan_*}
 }
 set pin_layers {west M6 east M4 south M5 north M5}
+set pin_spans {}                    ;# side and {first last} share of its length, else the middle 80%
 
 # POWER GRID
 set rail_width 0.018
@@ -103,6 +106,7 @@ set slice_west_gap 4.0              ;# set B's back to the first column
 set slice_east_gap 10.0             ;# last column to the core's east edge, for the result unit
 set slice_edge_gap 10.8             ;# core's south or north edge to the outer end of a lane's columns
 set slice_tolerance 1.0
+set slice_ceiling core              ;# core: lane 1 hangs from the core's north edge, swath: from the swath buffers
 
 # PLACEMENT
 # One timing-driven pass of the placer, since each pass rebuffers the whole netlist for several minutes.
@@ -112,6 +116,12 @@ set wire_rc_clock_layer M5
 set max_fanout 32
 set slew_margin 20                  ;# percent under the Liberty limit
 set cap_margin 10                   ;# percent
+
+# VARIANTS
+# FLOW_VARIANT names a file in flow/variants that changes the settings above for a derivative of the block.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/variants/$::env(FLOW_VARIANT).tcl
+}
 
 # COMMAND-LINE OVERRIDES
 # FLOW_OVERRIDES holds name and value pairs, e.g. "core_utilization 0.60".

@@ -225,29 +225,35 @@ if {$stitched} {
   puts "scan chains not stitched yet in $stage"
 }
 
-# SWATH CHANNEL
-# Reported, not judged: the cells between the two swath buffer columns, and how many of them are hold buffers.
-lassign [swath_channel] channel_west channel_east
-set channel_cells 0
-set channel_area 0
-set hold_buffers 0
+# SWATH CHANNELS
+# Reported, not judged: the cells between facing swath buffer columns over their height, and how many of them are
+# hold buffers.
 set all_hold_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
-  set hold [string match hold* [$inst getName]]
-  incr all_hold_buffers $hold
-  set x [lindex [$inst getLocation] 0]
-  if {$x >= $channel_west && $x < $channel_east} {
-    incr channel_cells
-    incr channel_area [expr {[$master getWidth] * [$master getHeight]}]
-    incr hold_buffers $hold
-  }
+  incr all_hold_buffers [string match hold* [$inst getName]]
 }
-set channel_box_area [expr {double($channel_east - $channel_west) * ([[$block getCoreArea] yMax] - [[$block getCoreArea] yMin])}]
-puts [format "swath channel %.2f um wide: %d cells, %.1f%% of its area, %d hold buffers of %d in the block" \
-  [um [expr {$channel_east - $channel_west}]] $channel_cells [expr {100.0 * $channel_area / $channel_box_area}] \
-  $hold_buffers $all_hold_buffers]
+foreach channel [swath_channels] {
+  lassign $channel channel_west channel_east channel_bottom channel_top
+  set channel_cells 0
+  set channel_area 0
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $channel_west && $x < $channel_east && $y >= $channel_bottom && $y < $channel_top} {
+      incr channel_cells
+      incr channel_area [expr {[$master getWidth] * [$master getHeight]}]
+      incr hold_buffers [string match hold* [$inst getName]]
+    }
+  }
+  set channel_box_area [expr {double($channel_east - $channel_west) * ($channel_top - $channel_bottom)}]
+  puts [format "swath channel at x %.2f um, %.2f um wide: %d cells, %.1f%% of its area, %d hold buffers of %d in the block" \
+    [um $channel_west] [um [expr {$channel_east - $channel_west}]] $channel_cells \
+    [expr {100.0 * $channel_area / $channel_box_area}] $hold_buffers $all_hold_buffers]
+}
 
 foreach failure $failures {
   puts "FAIL $failure"

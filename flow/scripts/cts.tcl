@@ -168,36 +168,41 @@ foreach iterm $macro_clock_pins {
 hang_on_taps $entries fast $macro_clock_tolerance
 
 # SWATH CHANNEL TAPS
-# The tree reaches the registers in the channel between the two swath buffer columns (the tile stream's port
+# The tree reaches the registers in the channels between facing swath buffer columns (the tile stream's port
 # registers among them) only by a long wire from the lanes, which broke the clock-pin slew limit, and buffering that
 # wire made them later than the port registers' mean. They hang instead on leaf buffers of their own in the channel,
 # one for each group within the cluster diameter, driven from the tap that brings them to the mean arrival at SS.
 # Clock gates stay where the tree put them, since their registers lie further down.
-lassign [swath_channel] channel_west channel_east
+set channels [swath_channels]
 set tree_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
 foreach tap $taps {
   dict set tree_nets [[lindex $tap 1] getName] 1
 }
-set channel_sinks {}
+set channel_sinks [lmap channel $channels { list }]
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL" ||
       ![dict exists $tree_nets [[$clock_pin getNet] getName]]} continue
   lassign [$inst getLocation] x y
-  if {$x >= $channel_west && $x < $channel_east} {
-    lappend channel_sinks [list $y $x $clock_pin]
+  foreach channel $channels number [lsearch -all $channels *] {
+    lassign $channel west east bottom top
+    if {$x >= $west && $x < $east && $y >= $bottom && $y < $top} {
+      lset channel_sinks $number [concat [lindex $channel_sinks $number] [list [list $y $x $clock_pin]]]
+    }
   }
 }
 set target [mean_clock_arrival clk slow]
 set entries {}
 set index 0
-foreach group [group_sinks $channel_sinks] {
-  lassign $group x y iterms
-  set buffer [add_tap_buffer channel_clock_$index $clock_tap_buffer $x $y $iterms]
-  set first [lindex $iterms 0]
-  lappend entries [list $buffer [[$first getInst] getName]/CLK $target $x $y]
-  puts "channel tap $index: [llength $iterms] registers"
-  incr index
+foreach sinks $channel_sinks {
+  foreach group [group_sinks $sinks] {
+    lassign $group x y iterms
+    set buffer [add_tap_buffer channel_clock_$index $clock_tap_buffer $x $y $iterms]
+    set first [lindex $iterms 0]
+    lappend entries [list $buffer [[$first getInst] getName]/CLK $target $x $y]
+    puts "channel tap $index: [llength $iterms] registers"
+    incr index
+  }
 }
 hang_on_taps $entries slow $channel_clock_tolerance
 

@@ -47,9 +47,11 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # MACROS
-# Swath buffers 0 to 3 form set A against the west edge, 4 to 7 set B across the channel. Every macro has its pins
-# on the west edge, so set A and the mask buffer are mirrored to face east. Columns start at the north edge and
-# leave the south strip to the sequencer and the register file.
+# Every macro has its pins on the west edge. Set A (swath buffers 0 to 3) is mirrored to face east across a channel
+# at set B (4 to 7). In columns, each set is one column stacked down from the north edge, the mask buffer is mirrored
+# against set B's back, and the south strip is left to the sequencer and the register file. In pairs, each channel
+# serves four dies: buffers 0, 1, 4 and 5 the west channel and 2, 3, 6 and 7 the east one, two high from the north
+# edge, and the mask buffer faces east from the core's south-west corner, under the lanes' west ends.
 set swath_buffers {}
 set mask_buffer {}
 foreach inst [macro_insts] {
@@ -68,18 +70,19 @@ if {[llength $swath_buffers] != 8 || $mask_buffer eq ""} {
 set swath_master [[lindex $swath_buffers 0] getMaster]
 set swath_width [um [$swath_master getWidth]]
 set swath_height [um [$swath_master getHeight]]
-if {$core_height < $min_column_height} {
+if {$swath_arrangement eq "columns" && $core_height < $min_column_height} {
   error [format "core height %.2f um is under %.1f um: the swath buffers need the two by two arrangement" \
     $core_height $min_column_height]
 }
 
 # Macro origins sit on rows, on the site grid and on the M4 tracks of their pins.
 set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitchY]]
-proc snap_y {y} {
+proc snap_y {y {step -1}} {
   global core_margin row_height m4_pitch
-  set row [expr {int(floor(($y - $core_margin) / $row_height + 1e-6))}]
+  set row [expr {$step < 0 ? int(floor(($y - $core_margin) / $row_height + 1e-6)) :
+    int(ceil(($y - $core_margin) / $row_height - 1e-6))}]
   while {abs(fmod($core_margin + $row * $row_height + 1e-6, $m4_pitch)) > 2e-6} {
-    incr row -1
+    incr row $step
   }
   expr {$core_margin + $row * $row_height}
 }
@@ -91,24 +94,55 @@ proc snap_x {x} {
 # Each column is stacked down from the north edge. The small gaps that the grids leave between stacked macros lie
 # within their halos and get no rows.
 set core_top [expr {$core_margin + $core_height}]
-set set_a_x $core_margin
-set set_b_x [snap_x [expr {$set_a_x + $swath_width + $swath_channel}]]
+switch $swath_arrangement {
+  columns {
+    set set_a_x $core_margin
+    set columns [list $set_a_x [snap_x [expr {$set_a_x + $swath_width + $swath_channel}]]]
+    set stacks {{3 7} {2 6} {1 5} {0 4}}
+  }
+  pairs {
+    set set_a_x $core_margin
+    set set_b_x [snap_x [expr {$set_a_x + $swath_width + $swath_channel}]]
+    set east_a_x [snap_x [expr {$set_b_x + $swath_width + 2 * $macro_halo}]]
+    set columns [list $set_a_x $set_b_x $east_a_x [snap_x [expr {$east_a_x + $swath_width + $swath_channel}]]]
+    set stacks {{1 5 3 7} {0 4 2 6}}
+  }
+  default {
+    error "unknown swath arrangement $swath_arrangement"
+  }
+}
 set y $core_top
-foreach index {3 2 1 0} {
+foreach stack $stacks {
   set y [snap_y [expr {$y - $swath_height}]]
-  foreach {x orientation inst} [list $set_a_x MY [lindex $swath_buffers $index] \
-      $set_b_x R0 [lindex $swath_buffers [expr {$index + 4}]]] {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  foreach index $stack x $columns {
+    set orientation [expr {$index < 4 ? "MY" : "R0"}]
+    place_macro -macro_name [[lindex $swath_buffers $index] getName] -location [list $x $y] -orientation $orientation
   }
 }
 set column_bottom $y
 if {$column_bottom < $core_margin} {
   error "the swath buffer columns do not fit in the core"
 }
+set set_b_x [lindex $columns 1]
 
 set mask_master [$mask_buffer getMaster]
-set mask_x [expr {$core_margin + $site_width * ceil(($set_b_x + $swath_width - $core_margin) / $site_width - 1e-6)}]
-set mask_y [snap_y [expr {$core_margin + ($core_height - [um [$mask_master getHeight]]) / 2}]]
+switch $mask_position {
+  set_b {
+    set mask_x [expr {$core_margin + $site_width * ceil(($set_b_x + $swath_width - $core_margin) / $site_width - 1e-6)}]
+    set mask_y [snap_y [expr {$core_margin + ($core_height - [um [$mask_master getHeight]]) / 2}]]
+  }
+  west_corner {
+    set mask_x $core_margin
+    set mask_y [snap_y $core_margin 1]
+  }
+  west_middle {
+    set mask_x $core_margin
+    set mask_y [snap_y [expr {($core_margin + $column_bottom - $macro_halo - [um [$mask_master getHeight]]) / 2}]]
+  }
+  default {
+    error "unknown mask buffer position $mask_position"
+  }
+}
 place_macro -macro_name [$mask_buffer getName] -location [list $mask_x $mask_y] -orientation MY
 
 set halo [dbu $macro_halo]
@@ -117,12 +151,13 @@ foreach inst [macro_insts] {
   $inst setPlacementStatus FIRM
 }
 
-# CHANNEL MOUTH
-# The placer would fill the channel's open south end with logic and choke the routes into it.
-set channel_left [expr {$set_a_x + $swath_width + $macro_halo}]
-set channel_right [expr {$set_b_x - $macro_halo}]
-create_blockage -soft -region [list $channel_left [expr {$column_bottom - $channel_blockage_depth}] \
-  $channel_right [expr {$column_bottom + $channel_blockage_depth}]]
+# CHANNEL MOUTHS
+# The placer would fill a channel's open south end with logic and choke the routes into it.
+foreach {west east} $columns {
+  create_blockage -soft -region [list [expr {$west + $swath_width + $macro_halo}] \
+    [expr {$column_bottom - $channel_blockage_depth}] [expr {$east - $macro_halo}] \
+    [expr {$column_bottom + $channel_blockage_depth}]]
+}
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -142,7 +177,7 @@ puts [format "floorplan: %d taps, utilization %.2f%%, aspect %.3f" $tap_count [e
 
 # PINS
 # Each side takes its ports in the order of the patterns, a bus bit 0 first, spread evenly over the middle of the
-# side on tracks of the side's layer.
+# side, or over its span where one is set, on tracks of the side's layer.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -162,11 +197,17 @@ foreach {side patterns} $pin_sides {
   set origin [um [lindex $tracks 0]]
   set pitch [expr {[um [lindex $tracks 1]] - $origin}]
   set length [expr {$vertical ? $die_width : $die_height}]
-  set step [expr {$length * 0.8 / [llength $names]}]
+  if {[dict exists $pin_spans $side]} {
+    lassign [dict get $pin_spans $side] first last
+    set step [expr {$length * ($last - $first) / [llength $names]}]
+    set wanted [expr {$length * $first + $step / 2}]
+  } else {
+    set step [expr {$length * 0.8 / [llength $names]}]
+    set wanted [expr {$length * 0.1 + $step / 2}]
+  }
   set width [um [$layer getWidth]]
   set size [expr {$vertical ? [list $width 0.2] : [list 0.2 $width]}]
 
-  set wanted [expr {$length * 0.1 + $step / 2}]
   foreach name $names {
     set position [expr {$origin + $pitch * round(($wanted - $origin) / $pitch)}]
     set wanted [expr {$wanted + $step}]
@@ -185,6 +226,27 @@ foreach {side patterns} $pin_sides {
 foreach tie [list $tie_high $tie_low] {
   set lib_cell [get_lib_cells [lindex $tie 0]]
   repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/[lindex $tie 0]/[lindex $tie 1]
+}
+
+# Repair leaves the tie cells at the core's south-west corner. Where a macro covers it they move to the nearest row,
+# so that the grid's connectivity check finds them on a rail until placement.
+set rows [lsort -integer -index 1 [lsort -integer -index 0 [lmap row [$block getRows] {
+  list [[$row getBBox] xMin] [[$row getBBox] yMin] [[$row getBBox] xMax] [[$row getBBox] yMax]
+}]]]
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set on_row 0
+  foreach row $rows {
+    lassign $row x_min y_min x_max y_max
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} {
+    $inst setLocation {*}[lrange [lindex $rows 0] 0 1]
+  }
 }
 
 save_stage 2_floorplan

@@ -1,0 +1,37 @@
+# FLOORPLAN
+set core_utilization 0.64
+set swath_arrangement pairs
+set mask_position west_middle
+
+# POWER GRID
+# The drop is worst at the swath channels' north ends, about 40 um along the M9 strap from the nearest bump of the
+# rail. M8 and M9 are widened to the deck's 2 um limit, and M7 straps are twice as dense.
+set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 2.0}
+set strap_m8 {width 2.0 spacing 1.6 pitch 21.6 offset 4.0}
+set strap_m9 {width 2.0 spacing 1.6 pitch 21.6 offset 4.0}
+
+# PINS
+set pin_spans {west {0.52 0.98}}
+
+# SLICES
+# Both lanes lie under the swath buffers, so the tallest stages, L1 and L9, split their sample and square registers
+# into two columns.
+set slice_stages {
+  {l0_sample}
+  {l1_sample}
+  {l1_square}
+  {l2_sample l2_sum l2_square_sum}
+  {l3_sample l3_sum l3_square_sum}
+  {l4_sample l4_sum l4_scaled_square_sum l4_sum_squared}
+  {l5_sample l5_sum}
+  {l6_sample}
+  {l7_sample}
+  {l8_sample}
+  {l9_sample}
+  {l9_square}
+  {l10_sum l10_square_sum}
+  {l11_sum l11_scaled_square_sum l11_sum_squared}
+  {l12_sum}
+}
+set slice_ceiling swath
+set slice_edge_gap 4.32
