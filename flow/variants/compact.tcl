@@ -1,5 +1,5 @@
 # FLOORPLAN
-set core_utilization 0.64
+set core_utilization 0.66
 set swath_arrangement pairs
 set mask_position west_middle
 
