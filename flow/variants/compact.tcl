@@ -16,22 +16,8 @@ set pin_spans {west {0.52 0.98}}
 # SLICES
 # Both lanes lie under the swath buffers, so the tallest stages, L1 and L9, split their sample and square registers
 # into two columns.
-set slice_stages {
-  {l0_sample}
-  {l1_sample}
-  {l1_square}
-  {l2_sample l2_sum l2_square_sum}
-  {l3_sample l3_sum l3_square_sum}
-  {l4_sample l4_sum l4_scaled_square_sum l4_sum_squared}
-  {l5_sample l5_sum}
-  {l6_sample}
-  {l7_sample}
-  {l8_sample}
-  {l9_sample}
-  {l9_square}
-  {l10_sum l10_square_sum}
-  {l11_sum l11_scaled_square_sum l11_sum_squared}
-  {l12_sum}
-}
+set slice_stages [concat {*}[lmap stage $slice_stages {
+  expr {[lindex $stage 0] in {l1_sample l9_sample} ? [lmap register $stage { list $register }] : [list $stage]}
+}]]
 set slice_ceiling swath
 set slice_edge_gap 4.32
