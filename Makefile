@@ -124,7 +124,8 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(F
 	@test -f $@
 
 # HAND-OFF VIEWS
-# One OpenROAD session for each corner's Liberty; the slow session also writes the LEF, netlist and SPEF.
+# One OpenROAD session for each corner's late and early Liberty; the slow session also writes the LEF, netlist and
+# SPEF.
 $(FLOW_BUILD)/views.hash: flow/scripts/views.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/views/kohuhu_ref.lef: $(FLOW_BUILD)/views.hash
@@ -144,7 +145,8 @@ $(FLOW_BUILD)/views/kohuhu_ref_func.sdc: $(FLOW_BUILD)/handoff_sdc.hash
 $(FLOW_BUILD)/views/kohuhu_ref_scan_shift.sdc: $(FLOW_BUILD)/views/kohuhu_ref_func.sdc
 	@test -f $@
 
-# LEF against the die and the pin plan, Liberty against the port budgets.
+# LEF against the die and the pin plan, Liberty against the port budgets and against the block's own timing at each
+# corner, one openroad session a corner.
 check-views:
 	$(or $(PYTHON_EXE),python3) scripts/check_views.py
 

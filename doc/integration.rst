@@ -17,15 +17,18 @@ sign-off, and each stands in one place with the run named. A few analyses were m
 run R2 and say so.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
-constraints and the GDS.
+constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
+differ in the clock-to-output delays, which are the latest in the late model and the earliest in the early one. The
+chip reads both for a corner, the late model with read_liberty -max and the early one with -min, because one
+Liberty file holds one delay for both setup and hold.
 
-====================  ======================
-Liberty view          Corner
-====================  ======================
-kohuhu_ref_slow       SS, 0.63 V, 100 C
-kohuhu_ref_typical    TT, 0.70 V, 25 C
-kohuhu_ref_fast       FF, 0.77 V, 0 C
-====================  ======================
+==========================  ==========================  ======================
+Late model (-max)           Early model (-min)          Corner
+==========================  ==========================  ======================
+kohuhu_ref_slow             kohuhu_ref_slow_early       SS, 0.63 V, 100 C
+kohuhu_ref_typical          kohuhu_ref_typical_early    TT, 0.70 V, 25 C
+kohuhu_ref_fast             kohuhu_ref_fast_early       FF, 0.77 V, 0 C
+==========================  ==========================  ======================
 
 Pins
 ~~~~
@@ -138,13 +141,25 @@ every output, the worst slack at every port, the clocks and all other constraint
 Timing views
 ~~~~~~~~~~~~
 
-The table gives the worst arc of each port group in the SS and FF models against the group's budget outside the
-block. The inside time is counted from the same reference register as the budget. For setup it is the model's setup
-time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for clock
-to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These arrivals
-are measured as the model is written, without port drivers, and are 356.6 and 308.7 ps for clk and 389.3 and
-338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (run R4, late and
-early). scripts/check_views.py prints this table and fails on a negative margin.
+The models are measured on the routed block with its own constraints, one corner a session, as sign-off times it
+but without the port drivers and port delays. Every arc therefore carries the SDC's derates (5% on cells and nets,
+10% on the fakeram macros) and the extracted parasitics, and every arc counts from the bare pin and the clock port.
+
+- A setup or hold arc is tabled against the transition at the input pin, from 0 to 160 ps.
+- A clock-to-output arc is tabled against the load, and the index holds the SDC loads of 4 and 10 fF.
+- The clock ports are timed with a 0 ps transition.
+- Clock uncertainty is not in the arcs. The chip applies its own, and the hand-off SDCs carry the block's.
+
+scripts/check_views.py times the block again at each corner and fails if any arc of a late or early model is more
+favourable than the block by more than 1 ps, the allowance for interpolation between index points.
+
+The table gives the worst arc of each port group in the SS and FF late models against the group's budget outside
+the block. The inside time is counted from the same reference register as the budget. For setup it is the model's
+setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
+clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
+arrivals are measured as the model is written, without port drivers, and are 356.6 and 308.7 ps for clk and 389.3
+and 338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (run R4, late
+and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
 outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
@@ -152,43 +167,54 @@ outside is 0 ps and the margin is the negative inside time less the hold uncerta
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       369.8      137.2      206.0      301.0
-\                               hold    s_tile_tdata[2]     -53.6      45.6       -23.5      15.5
-\                               output  s_tile_tready       178.6      328.4      98.4       408.6
-Result stream       400 of 889  setup   m_res_tready        376.3      85.7       230.4      231.6
-\                               hold    m_res_tready        -64.7      56.7       -33.5      25.5
-\                               output  m_res_tvalid        204.1      257.9      118.7      343.3
-Register interface  980 of      setup   s_axil_arvalid      225.5      545.5      122.8      648.2
-\                   1,778       hold    s_axil_wvalid (SS)  -30.7      22.7       -15.7      7.7
+Tile stream         355 of 889  setup   s_tile_tvalid       390.4      116.6      218.4      288.6
+\                               hold    s_tile_tdata[2]     -31.4      23.4       -10.1      2.1
+\                               output  s_tile_tready       199.6      307.4      111.8      395.2
+Result stream       400 of 889  setup   m_res_tready        407.9      54.1       250.2      211.8
+\                               hold    m_res_tready        -40.4      32.4       -18.6      10.6
+\                               output  m_res_tvalid        236.4      225.6      137.7      324.3
+Register interface  980 of      setup   s_axil_arvalid      243.6      527.4      133.2      637.8
+\                   1,778       hold    s_axil_wvalid (SS)  -9.1       1.1        -3.2       -4.8
                                         s_axil_bready (FF)
-\                               output  irq                 193.3      577.7      93.5       677.5
-Core reset          490 of 889  setup   rst_n               181.5      190.5      102.2      269.8
-\                               hold    rst_n               -70.2      62.2       -45.7      37.7
+\                               output  irq                 193.5      577.5      96.8       674.2
+Core reset          490 of 889  setup   rst_n               202.0      170.0      114.8      257.2
+\                               hold    rst_n               -49.9      41.9       -33.0      25.0
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table is run R4's. The TT model lies between the two, with its smallest margin of 14.6 ps on the hold of
-s_axil_bready. The scan
-ports are not in the table, because they are timed in scan shift and the models are written in functional mode
-only. The unread inputs and tied outputs have no arc.
+The table comes from the models written again on run R4's database by the corrected views script. The TT model
+lies between the two, with its smallest margin of -1.3 ps on the hold of s_axil_bready. The scan ports are not in
+the table, because they are timed in scan shift and the models are written in functional mode only. Their arcs are
+in the models and are checked against the block like the others. The unread inputs and tied outputs have no arc.
+
+A negative hold margin is the delay that the chip's driver and wire must add at that pin. Without any driver the
+block misses hold at FF by 4.8 ps at s_axil_bready and at TT by 1.3 ps, and the models show this in their hold
+arcs. The block's sign-off assumed a BUFx2_ASAP7_75t_L on every input, and with it the hold margin is at least
+9.2 ps at FF (s_tile_tdata[10]), so a chip driver at least as slow as a BUFx2_ASAP7_75t_L meets the budget.
 
 The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On run
-R2's database we traced the worst setup and hold path of every port at SS and FF, and none of them passed through a
-fakeram macro. That trace was not repeated on run R4.
+R4's database the worst setup and the worst hold paths of every port at SS and FF, with the sign-off constraints,
+pass through no fakeram macro.
 
 Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On run R2's database we timed the routed block with its own constraints and without port drivers, as the models
-are written. Its slack
-at the worst pins was 0 to 32 ps smaller than the margins in the table, so the models read more favourably than
-the block. The largest differences are at ports with a long wire between the pin and its buffer, such as
-m_res_tvalid with 49.7 ps of wire at SS, but the cause in the model has not been traced.
+The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
+of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R4's
+database the late arrival at the registers moves as follows.
 
-At the register interface this matters for hold. The block's own analysis without drivers gives -12.0 ps at SS and
--10.7 ps at FF from s_axil_rready, where the models show +9.0 and +1.4 ps, and -0.02 ps at FF on the tile stream.
-With the sign-off constraints, which put a BUFx2 on every input, the register interface keeps at least +6.0 ps of
-hold at FF. The chip should not rely on the models' hold margin at these pins and must check the hold from
-s_axil_rready and the tile stream with its own drivers.
+==============  ===========  ===========  ===========  ===========
+Clock edge      SS clk       SS axil_clk  FF clk       FF axil_clk
+==============  ===========  ===========  ===========  ===========
+10 ps           2.4 ps       3.0 ps       2.0 ps       2.7 ps
+20 ps           5.0 ps       6.1 ps       3.8 ps       4.5 ps
+40 ps           9.3 ps       10.9 ps      6.1 ps       6.8 ps
+==============  ===========  ===========  ===========  ===========
+
+The chip must add this to the late clock-to-output arcs and to the hold arcs for its clock transition at the
+pin. The early clock-to-output arcs and the setup arcs move the other way, so the models stay pessimistic there.
+
+The arcs include the block's derates. A chip that derates the block's arcs again counts them twice, which is
+pessimistic.
 
 Clocks
 ------

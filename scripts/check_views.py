@@ -2,6 +2,7 @@
 import fnmatch
 import os
 import re
+import subprocess
 import sys
 import tkinter
 
@@ -275,7 +276,7 @@ def numbers(values):
     return [float(value) for text in values for value in text.split(",") if value.strip()]
 
 
-def table_value(table, load):
+def table_value(table, point):
     values = numbers(table.attributes["values"])
     if len(values) == 1:
         return values[0]
@@ -283,13 +284,14 @@ def table_value(table, load):
     if len(index) != len(values):
         raise ViewError(f"table of {len(values)} values on an index of {len(index)}")
     for low in range(len(index) - 1):
-        if load <= index[low + 1] or low == len(index) - 2:
-            fraction = (load - index[low]) / (index[low + 1] - index[low])
+        if point <= index[low + 1] or low == len(index) - 2:
+            fraction = (point - index[low]) / (index[low + 1] - index[low])
             return values[low] + fraction * (values[low + 1] - values[low])
 
 
 def liberty_arcs(path):
     library = read_liberty(path)
+    templates = {group.arguments[0]: group for group in library.find("lu_table_template")}
     if library.attributes.get("time_unit") != "1ps":
         raise ViewError(f"{path}: time unit {library.attributes.get('time_unit')}, not 1ps")
     if library.attributes.get("capacitive_load_unit") != ["1", "fF"]:
@@ -304,6 +306,13 @@ def liberty_arcs(path):
             for timing in pin.find("timing"):
                 kind = timing.attributes.get("timing_type")
                 tables = {table.kind: table for table in timing.groups}
+                for table in tables.values():
+                    template = table.arguments[0] if table.arguments else "scalar"
+                    if "index_1" in table.attributes or template == "scalar":
+                        continue
+                    if template not in templates or "index_1" not in templates[template].attributes:
+                        raise ViewError(f"{path}: {pin.arguments[0]} has a table on the unknown template {template}")
+                    table.attributes["index_1"] = templates[template].attributes["index_1"]
                 arcs.append((kind, timing.attributes.get("related_pin"), tables))
             pins[pin.arguments[0]] = (pin.attributes.get("direction"), arcs)
     return pins
@@ -345,7 +354,7 @@ def port_load(name, loads):
     return None
 
 
-def check_liberty(views, pins_of_lef, failures):
+def check_liberty(views, pins_of_lef, blocks, failures):
     table = budgets()
     periods, setup_uncertainty, hold_uncertainty, loads = read_handoff_sdc(f"{views}/{DESIGN}_func.sdc")
     print()
@@ -354,11 +363,15 @@ def check_liberty(views, pins_of_lef, failures):
           "clock-to-output at the SDC load - reference arrival (late)")
     print("  margin: period - budget - inside - uncertainty for setup and clock-to-output, "
           "-inside - uncertainty for hold")
+    print("  hold+drv: the block's hold with the driving cell of the block's SDC on every input, as sign-off "
+          "assumed; a hold\n  margin below 0 without it is the delay that the chip's driver and wire must add")
     print(f"  {'corner':<6} {'group':<19} {'arc':<6} {'pin':<20} {'library':>9} {'inside':>8} {'budget':>7} "
           f"{'unc':>5} {'period':>7} {'margin':>8}")
+    needs = []
     for corner, label in CORNERS:
         pins = liberty_arcs(f"{views}/{DESIGN}_{corner}.lib")
         arrivals = read_arrivals(f"{views}/{DESIGN}_{corner}.arrival")
+        figures = blocks[corner]
         if set(pins) != pins_of_lef:
             failures.append(f"{label} Liberty pins differ from the LEF: "
                             f"{sorted(set(pins) ^ pins_of_lef)[:5]}")
@@ -398,6 +411,13 @@ def check_liberty(views, pins_of_lef, failures):
                     elif kind == "hold_rising":
                         arc = max(table_value(tables[part], 0) for part in ("rise_constraint", "fall_constraint"))
                         entry = ("hold", arc, arc - early)
+                        driven = [figures.get((name, "hold_driven", 0.0, edge)) for edge in ("rise", "fall")]
+                        if None in driven:
+                            failures.append(f"{label}: no hold of {name} with its driving cell in the block's timing")
+                        else:
+                            value = max(figure[1] for figure in driven)
+                            if "hold+drv" not in worst or value - early > worst["hold+drv"][2]:
+                                worst["hold+drv"] = (name, value, value - early)
                     elif kind == "rising_edge":
                         load = port_load(name, loads)
                         if load is None:
@@ -412,13 +432,13 @@ def check_liberty(views, pins_of_lef, failures):
                         worst[entry[0]] = (name,) + entry[1:]
             inputs = [name for name in members[key] if pins[name][0] == "input"]
             outputs = [name for name in members[key] if pins[name][0] == "output"]
-            expected = (["setup", "hold"] if inputs else []) + (["c2q"] if outputs else [])
+            expected = (["setup", "hold", "hold+drv"] if inputs else []) + (["c2q"] if outputs else [])
             for arc_kind in expected:
                 if arc_kind not in worst:
                     failures.append(f"{label} {group_name}: no {arc_kind} arc on any pin")
                     continue
                 name, arc, inside = worst[arc_kind]
-                if arc_kind == "hold":
+                if arc_kind.startswith("hold"):
                     uncertainty = hold_uncertainty[clock]
                     margin = -inside - uncertainty
                     shown_budget, shown_period = 0.0, "-"
@@ -428,7 +448,9 @@ def check_liberty(views, pins_of_lef, failures):
                     shown_budget, shown_period = budget, f"{periods[clock]:.0f}"
                 print(f"  {label:<6} {group_name:<19} {arc_kind:<6} {name:<20} {arc:>9.1f} {inside:>8.1f} "
                       f"{shown_budget:>7.0f} {uncertainty:>5.0f} {shown_period:>7} {margin:>8.1f}")
-                if margin < 0:
+                if margin < 0 and arc_kind == "hold":
+                    needs.append(f"{label} {name} {-margin:.1f} ps")
+                elif margin < 0:
                     failures.append(f"{label} {group_name}: {arc_kind} on {name} misses by {-margin:.1f} ps")
             if without:
                 print(f"  {label:<6} {group_name:<19} {without} pins without an arc (unread inputs, tied outputs)")
@@ -436,6 +458,149 @@ def check_liberty(views, pins_of_lef, failures):
             f"{clock} {late:.1f} late, {early:.1f} early" for clock, (late, early, _) in sorted(arrivals.items())))
     for pattern, reason in UNJUDGED.items():
         print(f"  not judged: {pattern}, {reason}")
+    if needs:
+        print("  hold that the chip's driver and wire must add, worst pin of a group: " + ", ".join(needs))
+
+
+# ARCS AGAINST THE BLOCK
+# Each corner's models against the block's own timing in an openroad session of that corner: no port drivers, the
+# SDC's derates and loads, the SPEF of the finishing stage, inputs at 0 ps and at a transition between two index
+# points. The tolerance covers the linear interpolation between index points and the five decimals written.
+TOLERANCE = 1.0                                 # ps
+TRANSITIONS = [0.0, 30.0]                       # ps
+SESSION_LIMIT = 1800                            # s
+ARC_KINDS = {"setup": "setup_rising", "hold": "hold_rising", "c2q_max": "rising_edge", "c2q_min": "rising_edge"}
+DRIVEN_KINDS = ("setup_driven", "hold_driven")
+
+
+def block_sessions(build):
+    work = f"{build}/check_views"
+    os.makedirs(work, exist_ok=True)
+    sessions = {}
+    for corner, _ in CORNERS:
+        figures = f"{work}/{corner}.figures"
+        if os.path.exists(figures):
+            os.remove(figures)
+        environment = dict(os.environ, FLOW_BUILD=build, VIEW_CORNER=corner, VIEW_FIGURES=figures,
+                           VIEW_TRANSITIONS=" ".join(f"{value:g}" for value in TRANSITIONS))
+        log = open(f"{work}/{corner}.log", "w")
+        command = ["openroad", "-no_init", "-exit", "-threads", "1", "scripts/check_views_timing.tcl"]
+        sessions[corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                             stdin=subprocess.DEVNULL), log, figures)
+    results = {}
+    for corner, (process, log, figures) in sessions.items():
+        try:
+            code = process.wait(timeout=SESSION_LIMIT)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            code = "a time-out"
+        log.close()
+        if code != 0 or not os.path.exists(figures):
+            with open(log.name) as file:
+                tail = "".join(file.readlines()[-5:])
+            raise ViewError(f"the {corner} session of the block's timing ended with {code}, see {log.name}:\n{tail}")
+        results[corner] = read_figures(figures)
+    return results
+
+
+def read_figures(path):
+    figures = {}
+    clocks = {}
+    finished = False
+    with open(path) as file:
+        for line in file:
+            words = [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", line)]
+            if words == ["done"]:
+                finished = True
+            elif len(words) == 3 and words[0] == "clock":
+                clocks[words[1]] = words[2] == "1"
+            elif len(words) == 6 and (words[1] in ARC_KINDS or words[1] in DRIVEN_KINDS) \
+                    and words[3] in ("rise", "fall"):
+                port, kind, condition, edge, clock, value = words
+                figures[(port, kind, float(condition), edge)] = (clock, float(value))
+            else:
+                raise ViewError(f"{path}: unreadable line '{line.strip()}'")
+    if not finished:
+        raise ViewError(f"{path} ends early")
+    if not clocks or not all(clocks.values()):
+        raise ViewError(f"{path}: clocks not propagated in the block's session: {clocks}")
+    return figures
+
+
+def check_arcs(build, views, blocks, failures):
+    print()
+    print(f"Liberty against the block's own timing (ps), tolerance {TOLERANCE:.1f} ps")
+    print("  block: no port drivers, the SDC's derates and loads, no clock uncertainty, 11_finish.spef")
+    print("  pessimism: how much later a setup, hold or late clock-to-output arc is than the block, "
+          "or how much earlier an early one")
+    print(f"  {'corner':<6} {'view':<6} {'group':<19} {'arc':<8} {'at':>6} {'ports':>5} {'worst pin':<20} "
+          f"{'model':>9} {'block':>9} {'pessimism':>9}")
+    per_port = {}
+    for corner, label in CORNERS:
+        figures = blocks[corner]
+        for view, suffix in (("late", ""), ("early", "_early")):
+            pins = liberty_arcs(f"{views}/{DESIGN}_{corner}{suffix}.lib")
+            worst = {}
+            counts = {}
+            seen = set()
+            missing = set()
+            for (port, kind, condition, edge), (clock, block) in sorted(figures.items()):
+                if kind in DRIVEN_KINDS:
+                    continue
+                if port not in pins:
+                    if port not in missing:
+                        failures.append(f"{label} {view}: port {port} is missing from the Liberty")
+                        missing.add(port)
+                    continue
+                arcs = [(related, tables) for arc_kind, related, tables in pins[port][1]
+                        if arc_kind == ARC_KINDS[kind]]
+                if not arcs:
+                    failures.append(f"{label} {view}: {port} has no {ARC_KINDS[kind]} arc, the block has a path "
+                                    f"on {clock}")
+                    continue
+                related, tables = arcs[0]
+                seen.add((port, ARC_KINDS[kind]))
+                if len(arcs) > 1 or related != clock:
+                    failures.append(f"{label} {view}: {port} {ARC_KINDS[kind]} on {related}, the block's path "
+                                    f"on {clock}")
+                    continue
+                part = f"{edge}_constraint" if kind in ("setup", "hold") else f"cell_{edge}"
+                if part not in tables:
+                    failures.append(f"{label} {view}: {port} {ARC_KINDS[kind]} has no {part} table")
+                    continue
+                model = table_value(tables[part], condition)
+                if kind == "c2q_min" and view == "late" or kind == "c2q_max" and view == "early":
+                    continue
+                pessimism = block - model if kind == "c2q_min" else model - block
+                if pessimism < -TOLERANCE:
+                    failures.append(f"{label} {view}: {port} {kind} {edge} at {condition:g}: model {model:.2f} ps, "
+                                    f"block {block:.2f} ps, {-pessimism:.2f} ps more favourable")
+                group = next((name for _, name, patterns, _, _ in GROUPS
+                              if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)), "scan")
+                key = (group, kind, condition)
+                counts[key] = counts.get(key, 0) + 1
+                if key not in worst or pessimism < worst[key][3]:
+                    worst[key] = (port, model, block, pessimism)
+                entry = per_port.setdefault(port, {})
+                entry[label] = min(entry.get(label, pessimism), pessimism)
+            for port, (direction, arcs) in pins.items():
+                for arc_kind, related, _ in arcs:
+                    if arc_kind in ARC_KINDS.values() and (port, arc_kind) not in seen:
+                        failures.append(f"{label} {view}: {port} has a {arc_kind} arc on {related}, "
+                                        f"the block has no such path")
+            for key, (port, model, block, pessimism) in sorted(worst.items()):
+                group, kind, condition = key
+                shown = f"{condition:g} ps" if kind in ("setup", "hold") else "SDC"
+                print(f"  {label:<6} {view:<6} {group:<19} {kind:<8} {shown:>6} {counts[key]:>5} {port:<20} "
+                      f"{model:>9.2f} {block:>9.2f} {pessimism:>9.2f}")
+    with open(f"{build}/check_views/ports.txt", "w") as file:
+        file.write("least pessimism of the model against the block over every arc of a port (ps)\n")
+        file.write(f"{'port':<22}" + "".join(f"{label:>9}" for _, label in CORNERS) + "\n")
+        for port in sorted(per_port):
+            file.write(f"{port:<22}" + "".join(f"{per_port[port].get(label, float('nan')):>9.2f}"
+                                               for _, label in CORNERS) + "\n")
+    print(f"  per port: {build}/check_views/ports.txt")
 
 
 def main():
@@ -443,11 +608,20 @@ def main():
     build = os.environ.get("FLOW_BUILD", "build/flow")
     views = os.environ.get("VIEWS_DIR", f"{build}/views")
     failures = []
+    expected = [f"{build}/6_final.def", f"{build}/6_final.odb", f"{build}/11_finish.spef", f"{views}/{DESIGN}.lef",
+                f"{views}/{DESIGN}_func.sdc"]
+    for corner, _ in CORNERS:
+        expected += [f"{views}/{DESIGN}_{corner}{suffix}" for suffix in (".lib", "_early.lib", ".arrival")]
+    failures += [f"missing {path}" for path in expected if not os.path.isfile(path)]
     try:
+        if failures:
+            raise ViewError("the check needs every view and the final database")
         die = read_die(f"{build}/6_final.def")
         pins = check_lef(f"{views}/{DESIGN}.lef", die, failures)
-        check_liberty(views, pins, failures)
-    except (ViewError, OSError, KeyError, ValueError, tkinter.TclError) as error:
+        blocks = block_sessions(build)
+        check_liberty(views, pins, blocks, failures)
+        check_arcs(build, views, blocks, failures)
+    except (ViewError, OSError, KeyError, ValueError, tkinter.TclError, subprocess.SubprocessError) as error:
         failures.append(f"{type(error).__name__}: {error}")
     print()
     for failure in failures:
