@@ -126,7 +126,7 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(F
 # HAND-OFF VIEWS
 # One OpenROAD session for each corner's late and early Liberty; the slow session also writes the LEF, netlist and
 # SPEF.
-$(FLOW_BUILD)/views.hash: flow/scripts/views.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb FORCE
+$(FLOW_BUILD)/views.hash: flow/scripts/views.tcl flow/scripts/model_constraints.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/6_final.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/views/kohuhu_ref.lef: $(FLOW_BUILD)/views.hash
 	@mkdir -p $(dir $@)

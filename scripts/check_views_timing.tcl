@@ -12,41 +12,8 @@ set_layer_parasitics
 read_spef $build_dir/11_finish.spef
 
 # CONSTRAINTS
-# The block's own constraints as the timing model is written: without the port drivers and port delays, with the
-# derates and loads. The port delays only name each port's clock, and the loads are recorded.
-rename set_driving_cell set_driving_cell_of_block
-set drivers {}
-proc set_driving_cell {args} {
-  lappend ::drivers $args
-}
-rename set_input_delay set_input_delay_of_block
-rename set_output_delay set_output_delay_of_block
-set port_clocks {}
-proc record_clock {words} {
-  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
-  foreach port [get_ports [lindex $words end]] {
-    dict set ::port_clocks [get_full_name $port] $clock
-  }
-}
-proc set_input_delay {args} { record_clock $args }
-proc set_output_delay {args} { record_clock $args }
-rename set_load set_load_of_block
-set port_loads {}
-proc set_load {args} {
-  foreach port [get_ports [lindex $args end]] {
-    dict set ::port_loads [get_full_name $port] [lindex $args end-1]
-  }
-  set_load_of_block {*}$args
-}
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-source $sdc_file
-rename set_input_delay {}
-rename set_output_delay {}
-rename set_input_delay_of_block set_input_delay
-rename set_output_delay_of_block set_output_delay
-rename set_load {}
-rename set_load_of_block set_load
+source flow/scripts/model_constraints.tcl
+read_model_constraints
 
 proc ps {time} {
   sta::time_sta_ui $time

@@ -18,31 +18,8 @@ write_spef $spef
 read_spef $spef
 
 # CONSTRAINTS
-# The views are written without the port drivers and port delays, so every arc counts from the bare pin and the
-# clock port, and the parent's own drivers apply. The loads stay and are recorded for the clock-to-output tables.
-rename set_driving_cell set_driving_cell_of_block
-proc set_driving_cell {args} {}
-rename set_input_delay set_input_delay_of_block
-rename set_output_delay set_output_delay_of_block
-proc set_input_delay {args} {}
-proc set_output_delay {args} {}
-rename set_load set_load_of_block
-set port_loads {}
-proc set_load {args} {
-  foreach port [get_ports [lindex $args end]] {
-    dict set ::port_loads [get_full_name $port] [lindex $args end-1]
-  }
-  set_load_of_block {*}$args
-}
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-source $sdc_file
-rename set_input_delay {}
-rename set_output_delay {}
-rename set_input_delay_of_block set_input_delay
-rename set_output_delay_of_block set_output_delay
-rename set_load {}
-rename set_load_of_block set_load
+source flow/scripts/model_constraints.tcl
+read_model_constraints
 
 # REFERENCE REGISTERS
 # Port budgets count from the register nearest the mean clock arrival. Its arrival after the clock port in this
