@@ -1,7 +1,8 @@
 source flow/lib.tcl
 source flow/backend_settings.tcl
 
-open_routed_stage 10_eco
+# A derivative's port ECO (10_ports) comes between the ECO and this stage; the released block finishes from the ECO.
+open_routed_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "10_eco"}]
 
 # FILL
 # Every row is filled and the taps stay.
