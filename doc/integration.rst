@@ -10,11 +10,13 @@ its recipe in an AXI4-Lite register file.
 
 The chip carries sixteen instances of one hard macro in ASAP7, timed at 889 ps (1.125 GHz) at the SS corner. The
 outline is a rectangle of 140.40 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9 over
-the whole outline, so nothing of the chip is routed across an instance.
+the whole outline, so nothing of the chip is routed across an instance. Release 1.1 also gives a compact derivative
+of the same block in an outline of 129.384 x 167.940 um, and the last section describes it.
 
 Measured figures in these notes come from run R4, the build of release 1.0 (commit e1cefc4), which passed
-sign-off, and each stands in one place with the run named. A few analyses were made on the database of the earlier
-run R2 and say so.
+sign-off, and each stands in one place with the run named. Run R5 built the same layout again in release 1.1, with
+every figure equal to R4's, and the timing models and their figures come from it. A few analyses were made on the
+database of the earlier run R2 and say so.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
@@ -158,8 +160,8 @@ the block. The inside time is counted from the same reference register as the bu
 setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
 clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
 arrivals are measured as the model is written, without port drivers, and are 356.6 and 308.7 ps for clk and 389.3
-and 338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (run R4, late
-and early). Setup and hold are read at an input transition of 0 ps.
+and 338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (runs R4 and
+R5, late and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
 outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
@@ -181,7 +183,7 @@ Core reset          490 of 889  setup   rst_n               202.0      170.0    
 \                               hold    rst_n               -49.9      41.9       -33.0      25.0
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table comes from the models written again on run R4's database by the corrected views script. The TT model
+The table is run R5's, printed by make check-views. The TT model
 lies between the two, with its smallest margin of -1.3 ps on the hold of s_axil_bready. The scan ports are not in
 the table, because they are timed in scan shift and the models are written in functional mode only. Their arcs are
 in the models and are checked against the block like the others. The unread inputs and tied outputs have no arc.
@@ -446,3 +448,184 @@ the register and exits non-zero:
 A missing database or a slice register that is not found stops the check with an error. The check finds the registers
 by name. A register that an ECO renames drops out of the check and of its count, and a clone is not checked at all, so
 the count must read 2192.
+
+Compact derivative
+------------------
+
+The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
+cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
+straps and the timing views differ, and this section gives them. Its figures come from run D2, the derivative's
+build of release 1.1.
+
+The outline is a rectangle of 129.384 x 167.940 um (21,729 um2) with the core 0.54 um inside each edge. The abstract
+blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
+``make views VARIANT=compact`` into build/compact/views.
+
+Pins
+~~~~
+
+Pins have the same layers, depths and widths as the block's, in the same order on the same edges. Only the tile
+stream's span differs: it lies beside the swath buffers, from 52% to 98% of the west edge's length. The table is
+printed by scripts/pin_table.tcl from the final database of run D2.
+
+=====  =====  ======================================  =====================  =========================
+Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
+=====  =====  ======================================  =====================  =========================
+west   M6     s_tile_tdata[0] to [63]                 87.888 to 160.528      1.152 or 1.216
+west   M6     s_tile_tlast                            161.680
+west   M6     s_tile_tready                           162.832
+west   M6     s_tile_tvalid                           163.984
+east   M4     m_res_tdata[0] to [95]                  17.484 to 146.412      1.344 or 1.392
+east   M4     m_res_tlast                             147.756
+east   M4     m_res_tready                            149.100
+east   M4     m_res_tvalid                            150.444
+south  M5     s_axil_araddr[0] to [7]                 13.452 to 20.604       1.008 or 1.056
+south  M5     s_axil_arready                          21.660
+south  M5     s_axil_arvalid                          22.668
+south  M5     s_axil_awaddr[0] to [7]                 23.676 to 30.876       1.008 or 1.056
+south  M5     s_axil_awready                          31.884
+south  M5     s_axil_awvalid                          32.940
+south  M5     s_axil_bready                           33.948
+south  M5     s_axil_bresp[0] to [1]                  34.956 to 36.012       1.056
+south  M5     s_axil_bvalid                           37.020
+south  M5     s_axil_rdata[0] to [31]                 38.028 to 69.804       1.008 or 1.056
+south  M5     s_axil_rready                           70.860
+south  M5     s_axil_rresp[0] to [1]                  71.868 to 72.876       1.008
+south  M5     s_axil_rvalid                           73.932
+south  M5     s_axil_wdata[0] to [31]                 74.940 to 106.716      1.008 or 1.056
+south  M5     s_axil_wready                           107.724
+south  M5     s_axil_wstrb[0] to [3]                  108.780 to 111.852     1.008 or 1.056
+south  M5     s_axil_wvalid                           112.860
+south  M5     irq                                     113.868
+south  M5     axil_clk                                114.924
+south  M5     axil_rst_n                              115.932
+north  M5     clk                                     14.412
+north  M5     rst_n                                   17.388
+north  M5     scan_en                                 20.316
+north  M5     scan_in[0] to [15]                      23.292 to 67.644       2.928 or 2.976
+north  M5     scan_out[0] to [15]                     70.620 to 114.972      2.928 or 2.976
+=====  =====  ======================================  =====================  =========================
+
+Power
+~~~~~
+
+The VDD and VSS pins are the M9 straps, 2.0 um wide and 0.531 to 167.409 um in y.
+
+=====  ============  =========================================  ================  ============
+Rail   M9 straps     Strap centres x (um)                       y (um)            Width (um)
+=====  ============  =========================================  ================  ============
+VSS    6, vertical   4.54 to 112.54, every 21.6                 0.531 to 167.409  2.0
+VDD    6, vertical   8.14 to 116.14, every 21.6                 0.531 to 167.409  2.0
+=====  ============  =========================================  ================  ============
+
+The bump arrays follow the block's rule: a pitch of 43.2 um, VDD bumps on every second VDD strap from the
+westernmost, the VSS array offset by one strap pair and half a pitch, and each 16 um pad on its strap.
+
+=====  =====  =================================  =================================
+Rail   Bumps  Bump centres x (um)                Bump centres y (um)
+=====  =====  =================================  =================================
+VDD    12     8.14, 51.34, 94.54                 22.14, 65.34, 108.54, 151.74
+VSS    9      26.14, 69.34, 112.54               43.74, 86.94, 130.14
+=====  =====  =================================  =================================
+
+An instance is placed in R0 with its origin 8.14 um west and 22.14 um south of a VDD bump. Two instances side by
+side are then at least 129.6 um apart origin to origin (0.216 um between them), and two stacked instances 172.8 um
+(4.86 um between them).
+
+The drop inside the derivative is held to 3% of the supply on each rail from these feed points, as the block's. In
+run D2 the worst static drop was 2.06% on VSS (14.4 mV at TT) and 1.69% on VDD (11.8 mV), both at the clock buffer
+of a swath buffer at the top of the west channel (x 26.7 um). The power at the workload was 70.4 mW, 42.4 mW of it in
+the macros, with the same 14.0 mW added to the macros for the drop.
+
+Timing views
+~~~~~~~~~~~~
+
+The views are measured and checked as the block's are. The table gives the worst arc of each port group in the SS
+and FF late models of run D2 against the group's budget, in the same terms as the block's table.
+
+==================  ==========  ======  ==================  =========  =========  =========  =========
+Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
+==================  ==========  ======  ==================  =========  =========  =========  =========
+Tile stream         355 of 889  setup   s_tile_tvalid       277.2      229.8      152.8      354.2
+\                               hold    s_tile_tvalid (SS)  -26.8      18.8       -13.7      5.7
+                                        s_tile_tdata[28]
+                                        (FF)
+\                               output  s_tile_tready       178.8      328.2      86.2       420.8
+Result stream       400 of 889  setup   m_res_tready        432.1      29.9       258.2      203.8
+\                               hold    m_res_tready        -43.5      35.5       -25.9      17.9
+\                               output  m_res_tvalid        251.1      210.9      123.6      338.4
+Register interface  980 of      setup   s_axil_wvalid       260.0      511.0      156.0      615.0
+\                   1,778       hold    s_axil_rready (SS)  -13.3      5.3        -5.6       -2.4
+                                        s_axil_arvalid
+                                        (FF)
+\                               output  s_axil_rdata[30]    225.9      545.1      121.7      649.3
+                                        (SS),
+                                        s_axil_wready (FF)
+Core reset          490 of 889  setup   rst_n               165.6      206.4      92.5       279.5
+\                               hold    rst_n               -44.2      36.2       -24.4      16.4
+==================  ==========  ======  ==================  =========  =========  =========  =========
+
+The reference arrivals, measured as the models are written, are 303.8 and 262.2 ps for clk and 403.6 and 351.6 ps
+for axil_clk at SS, 191.2 and 166.8 ps for clk and 235.0 and 206.2 ps for axil_clk at FF, late and early. Without a
+driver the derivative misses hold at FF by 2.4 ps at s_axil_arvalid, and its models show this in their hold arcs.
+With the BUFx2_ASAP7_75t_L that its sign-off assumed on every input, the hold margin is at least 10.6 ps at FF
+(s_axil_wdata[7]). The result stream's setup margin at SS is 29.9 ps, against 54.1 ps in the block. The path from
+m_res_tready was not traced. Every arc of the late and early models at the three corners lies within 0.43 ps of the
+derivative's own timing (make check-views, run D2).
+
+Clocks
+~~~~~~
+
+The clock ports lie at x 14.412 um on the north edge (clk) and x 114.924 um on the south edge (axil_clk). The
+insertion delay is measured as the block's is, on the final database of run D2.
+
+=================  ==========  =============  =================  ===========
+Corner (run D2)    Clock       Mean arrival   Register arrivals  Registers
+=================  ==========  =============  =================  ===========
+SS, 0.63 V, 100 C  clk         335.1 ps       265.3 to 405.9 ps  5,679
+SS, 0.63 V, 100 C  axil_clk    383.8 ps       377.8 to 388.7 ps  162
+TT, 0.70 V, 25 C   clk         246.9 ps       194.1 to 305.7 ps  5,679
+TT, 0.70 V, 25 C   axil_clk    282.2 ps       277.1 to 286.1 ps  162
+FF, 0.77 V, 0 C    clk         198.3 ps       155.2 to 249.7 ps  5,679
+FF, 0.77 V, 0 C    axil_clk    223.8 ps       218.8 to 227.1 ps  162
+=================  ==========  =============  =================  ===========
+
+The port registers lie within 31.3 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
+between the two clocks are 26.6 ps apart at SS and 11.5 ps at FF, against 30 ps, because axil_clk's tree was balanced
+to clk's estimated arrival at the tree stage, which lay about 50 ps above its routed arrival. The 15 ps limit between
+the two clock ports at the chip is the block's.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+The slice registers follow the block's scheme in 15 columns a lane, with L1 and L9 split into a sample column and a
+square column. Lane 0 starts at y 4.86 um and lane 1 at y 43.74 um, and the x is the same for both lanes. The
+columns are spaced evenly from 4 um east of the mask buffer's halo to a last column whose cells end 10 um inside the
+core's east edge.
+
+======  ==============================================================  ==========  ==========
+Column  Registers, from the south                                       Per lane    x (um)
+======  ==============================================================  ==========  ==========
+L0      l0_sample                                                       64          39.744
+L1      l1_sample                                                       64          45.306
+\       l1_square                                                       112         50.868
+L2      l2_sample, l2_sum, l2_square_sum                                118         56.430
+L3      l3_sample, l3_sum, l3_square_sum                                93          61.938
+L4      l4_sample, l4_sum, l4_scaled_square_sum, l4_sum_squared         113         67.500
+L5      l5_sample, l5_sum                                               75          73.062
+L6      l6_sample                                                       64          78.624
+L7      l7_sample                                                       64          84.186
+L8      l8_sample                                                       64          89.694
+L9      l9_sample                                                       64          95.256
+\       l9_square                                                       112         100.818
+L10     l10_sum, l10_square_sum                                         29          106.380
+L11     l11_sum, l11_scaled_square_sum, l11_sum_squared                 49          111.888
+L12     l12_sum                                                         11          117.450
+======  ==============================================================  ==========  ==========
+
+Test
+~~~~
+
+The chains are stitched as in the block, with the same lengths: 379 flip-flops on chains 0 to 13, 373 on chain 14
+and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D2's final netlist passed
+through all 16 chains.

@@ -371,3 +371,86 @@ one strap pair and half a pitch. Each bump's 16 um pad lands on its strap. That 
 the block, which sign-off takes as points every 2 um along the strap under each pad. In run R4 the worst static drop
 was 2.80% (19.6 mV of 0.7 V at TT, on VSS), at the clock buffers in the swath channel, where the nearest bump of the rail is
 about 17 um away and only the M5 and M6 straps pass between the macro columns.
+
+Compact derivative
+------------------
+
+The compact derivative is the same RTL, netlist function and testbench in a smaller outline, because the chip pays
+for every square micron of the block sixteen times. It meets every target of this specification except the
+outline, whose die area is held to 22,500 um2, 12% under release 1.0's. It is built by ``make VARIANT=compact``
+into build/compact from the settings in flow/variants/compact.tcl, and signs off under its own configuration,
+signoff/kohuhu_ref-compact.toml.
+
+At 66% utilization and 1.3:1 the core is 128.304 x 166.860 um inside a die of 129.384 x 167.940 um (21,729 um2),
+15.1% under release 1.0. Once their origins sit on rows and on M4 tracks, four stacked swath buffers take 171.6 um
+from the north edge, which no core of this area provides, so the four pairs stand two by two with a channel each
+for four dies. The record of trials C1 to C3 gives the candidates and why this one was chosen.
+
+::
+
+    north: clk, rst_n, scan
+    +---------------------------------------------------+
+    | A1 | ch | B1   A3 | ch | B3 |                      |
+    |    |    |      |    |       |   result unit,       |
+    | A0 | ch | B0   A2 | ch | B2 |   lane 1's east end  | east:
+    +------------------------------+                     | result
+    |       |   lane 1 band: stage columns west->east    | stream
+    | mask  |                                            |
+    | buffer|   lane 0 band: stage columns west->east    |
+    | register file                                      |
+    +---------------------------------------------------+
+    west: tile stream, beside the swath buffers     south: AXI4-Lite, irq, axil_clk, axil_rst_n
+
+- The west channel serves pairs 0 and 1 (swath buffers 0, 1, 4 and 5) and the east channel pairs 2 and 3. Each
+  channel captures the words of its own two read-set buffers and selects between the sets locally, so 64 bits a
+  cycle leave each channel. Set A still faces east and set B west, and each channel mouth opens south with a soft
+  blockage.
+- The swath buffers form a block 95 um wide and 85 um tall against the north edge from the west edge. The
+  tile-stream pins stand on the west edge beside it, from 52% to 98% of the edge's length.
+- The mask buffer faces east from the west edge, centred between the lane bands.
+- Both lanes lie under the swath buffers, lane 0 from 4.32 um above the south edge and lane 1 ending 4.32 um under
+  the swath buffers' halo. Their columns step east from 4 um past the mask buffer's halo. L1 and L9 put their sample
+  and square registers in two columns, so a lane has 15 columns and the tallest holds 118 registers.
+- The result unit, the output registers and the east end of lane 1 fill the strip east of the swath buffers. The
+  register file lies in the south-west corner under the mask buffer, next to its pins.
+
+The grid is the block's with a stronger top. The drop is worst at the north ends of the channels, about 40 um along
+the M9 strap from the nearest bump of the rail, so the upper straps change as follows.
+
+============  ===========  ============  =================  ==========================================
+Layer         Direction    Width (um)    Pitch (um)         Change from release 1.0
+============  ===========  ============  =================  ==========================================
+M7            vertical     0.544         5.4, pairs         twice as many straps
+M8            horizontal   2.0           21.6, VDD and VSS  1.6 um wide before, 2.0 um is the deck's limit
+M9            vertical     2.0           21.6, VDD and VSS  as M8, six straps a rail
+============  ===========  ============  =================  ==========================================
+
+The bump arrays follow the same rule as release 1.0's, which gives 12 VDD and 9 VSS bumps over the derivative.
+
+As built (run D2), utilization rises from 65.96% at the floorplan to 71.4% after routing, with 62,636 cells and
+8,008 um2 of them. The west channel holds 2,811 cells, 38.7% of its area over the height of its columns, 659 of them
+hold buffers, and the east channel 2,926 cells and 30 hold buffers. Of the routed 261,090 um of wire, 42,010 um lie
+on M5 to M7.
+
+The clk tree holds the block's three kinds of tap. Neither channel had a tree buffer near the rst_n port register
+with an arrival within 10 ps of the mean at SS, so its tap was left 50 ps early at the tree stage. A port ECO stage
+on the routed database, which only the derivative runs, gives such a port register a delay buffer on its clock pin
+and buffers every input that reaches logic without a buffer (scan_in[0] here), and routes again. The run record gives
+both.
+
+======  =========  ==============  ================  =========
+Corner  Clock      Mean arrival    Range             Skew
+======  =========  ==============  ================  =========
+SS      clk        335.1 ps        265.3-405.9 ps    140.6 ps
+SS      axil_clk   383.8 ps        377.8-388.7 ps    10.8 ps
+TT      clk        246.9 ps        194.1-305.7 ps    111.6 ps
+TT      axil_clk   282.2 ps        277.1-286.1 ps    9.0 ps
+FF      clk        198.3 ps        155.2-249.7 ps    94.4 ps
+FF      axil_clk   223.8 ps        218.8-227.1 ps    8.3 ps
+======  =========  ==============  ================  =========
+
+The trees hold 1,189 buffers and inverters, and a clk register sits 5 to 10 cells below its port. The port registers
+lie within 31.3 ps of the mean at SS against 44.45 ps, and the registers at the crossings between the clocks are
+26.6 ps apart at SS and 11.5 ps at FF against 30 ps. The worst register clock pin reads 58.3 ps of slew at TT against
+60 ps. The static drop was 2.06% on VSS and 1.69% on VDD, 0.94 points under the 3% limit, at the clock buffers at
+the top of the west channel.

@@ -19,16 +19,15 @@ The four pairs therefore stand two by two, in two channels. Each channel serves 
 A channel then captures the words of its own two read-set buffers and selects between its sets locally, and 64
 bits a cycle leave each channel. Splitting by set instead (set A in one channel, set B in the other) would send all
 256 read bits of the read set out of one channel each tile and merge the two across the block, so it was not tried.
-The two-by-two block is 95 um wide and 86 um tall at the north-west. The west edge's tile-stream pins move to the
-block's height (the middle 46% of the edge from 52% to 98% of its length), and everything else lies under it or east
-of it:
+The two-by-two block is 95 um wide and 85 um tall at the north-west. The west edge's tile-stream pins move beside
+it, from 52% to 98% of the edge's length, and everything else lies under it or east of it:
 
-- the mask buffer faces east from the west edge of the lower part, in trial C1 at the south-west corner and in C2
-  and C3 centred between the lane bands;
-- both lanes lie under the swath buffers, lane 0 at the south and lane 1 under the block, their columns stepping east
+- The mask buffer faces east from the west edge of the lower part, in trial C1 at the south-west corner and in C2
+  and C3 centred between the lane bands.
+- Both lanes lie under the swath buffers, lane 0 at the south and lane 1 under the block, their columns stepping east
   from the mask buffer's back. The lower part is 82 um tall, so the two tallest stages (L1 and L9, 176 registers)
-  split their sample and square registers into two columns, and the tallest column holds 118 registers (31.9 um);
-- the result unit, the east part of lane 1 and the output registers fill the 33 um strip east of the block.
+  split their sample and square registers into two columns, and the tallest column holds 118 registers (31.9 um).
+- The result unit, the east part of lane 1 and the output registers fill the 33 um strip east of the block.
 
 Outlines
 --------
@@ -51,13 +50,13 @@ Stage                                   Release R4           C1                 
 ======================================  ===================  ===================  ===================  ===================
 global placement, WNS (TNS) ps          -78.0 (-104.6)       -34.6 (-147.9)       -129.4 (-1,682.1)    -129.6 (-1,811.6)
 detailed placement, WNS (TNS) ps        -2.7 (-4.9)          -1.9 (-4.3)          -8.6 (-22.5)         -9.3 (-14.4)
-tree, setup WNS / hold WNS FF ps        +4.4 / +5.1          +5.0 / +8.2          +6.6 / +8.3          C3_CTS
-global route, setup WNS (TNS) ps        -2.4 (-2.9)          -8.3 (-20.6)         -3.4 (-6.9)          C3_GR
-global route, hold WNS at FF ps         +7.2                 +7.0                 +4.6                 C3_GRH
-global route overflow                   0                    0                    0                    C3_OF
-M2 / M3 usage                           23.2% / 31.8%        30.7% / 41.0%        30.8% / 39.5%        C3_USE
-wire length                             308,480 um           334,678 um           333,822 um           C3_WL
-cells after global route, area          61,569, 7,924 um2    61,969, 7,959 um2    61,879, 7,951 um2    C3_CELLS
+tree, setup WNS / hold WNS FF ps        +4.4 / +5.1          +5.0 / +8.2          +6.6 / +8.3          +5.0 / +9.0
+global route, setup WNS (TNS) ps        -2.4 (-2.9)          -8.3 (-20.6)         -3.4 (-6.9)          -11.0 (-29.4)
+global route, hold WNS at FF ps         +7.2                 +7.0                 +4.6                 +6.1
+global route overflow                   0                    0                    0                    0
+M2 / M3 usage                           23.2% / 31.8%        30.7% / 41.0%        30.8% / 39.5%        32.2% / 41.7%
+wire length                             308,480 um           334,678 um           333,822 um           341,746 um
+cells after global route, area          61,569, 7,924 um2    61,969, 7,959 um2    61,879, 7,951 um2    62,326, 7,986 um2
 ======================================  ===================  ===================  ===================  ===================
 
 Every worst path at global routing in C1 and C2 is inside a lane (l6_deviation, l4_sum_squared, l7_deviation_square
@@ -89,6 +88,12 @@ derivative uses that grid.
 Choice
 ------
 
-We carry C2 forward at 64%: it is the better of the two at global routing, where the estimates are nearest to the
-routed result, it keeps the mask unit between the two lanes' entry columns as release 1.0 does, and its die of
-22,383.6 um2 is 12.5% under release 1.0's. C1 placed better but lost it in repair after the tree. C3_CHOICE
+C2 and C3 differ only in utilization. C3 took 3% more of the die and lost 7.6 ps more at global routing, still
+without overflow, and every worst path stayed inside a lane, so we carried C3 forward as the derivative at 66%
+(run D2), with the stronger grid. C2's settings at 64% ran as run D1 to global routing (setup -1.8 ps, TNS -1.9 ps,
+no overflow) and into detailed routing as a fallback, and it was stopped there once D2 had routed. C3's numbers in
+the tables above already include the stronger grid, C1's and C2's the release grid.
+
+C1 placed better than C2 but lost it in repair after the tree. Its mask buffer in the corner also pushes the
+register file above it (its registers' centroid at y 46.6 um, against 4.9 um in C3), about 45 um from its pins on
+the south edge, so it was not carried on.

@@ -88,6 +88,60 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0 (57 of 285 windows)
      - 61,818, 7,942
+   * - C1
+     - b4e4f3a with overrides
+     - compact trial, global route
+     - -8.3 (global route)
+     - -20.6
+     - +7.0 (FF)
+     - 0
+     - not run
+     - 61,969, 7,959
+   * - C2
+     - b4e4f3a with overrides
+     - compact trial, global route
+     - -3.4 (global route)
+     - -6.9
+     - +4.6 (FF)
+     - 0
+     - not run
+     - 61,879, 7,951
+   * - C3
+     - 8d6c6e8 with overrides
+     - compact trial, global route
+     - -11.0 (global route)
+     - -29.4
+     - +6.1 (FF)
+     - 0
+     - not run
+     - 62,326, 7,986
+   * - D1
+     - b4e4f3a
+     - compact at 64%, stopped in detailed routing
+     - -1.8 (global route)
+     - -1.9
+     - -0.3 (FF, global route)
+     - 0
+     - not run
+     - 61,894, 7,952
+   * - D2
+     - f0ad81d to b7da62a, port ECO and views at 463d96c
+     - compact derivative, release 1.1, GDS from a fresh clone, whole sign-off and release run
+     - +8.6 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (45 of 221 windows)
+     - 62,636, 8,008
+   * - R5
+     - f7a9e16 to b7da62a, finishing and views at 463d96c
+     - release 1.0 outline, release 1.1, GDS from a fresh clone, whole sign-off and release run
+     - +10.8 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (57 of 285 windows)
+     - 61,818, 7,942
 
 Records
 -------
@@ -99,3 +153,6 @@ Records
 - `T1 and T2 closure trials <t1_closure_trials.rst>`_
 - `R3 make signoff with the closure fixes <r3_closure_signoff.rst>`_
 - `R4 release 1.0 <r4_release.rst>`_
+- `C1 to C3 compact floorplan trials <c1_compact_trials.rst>`_
+- `D2 compact derivative <d2_compact_signoff.rst>`_
+- `R5 release 1.0 outline in release 1.1 <r5_release_rebuild.rst>`_

@@ -13,3 +13,17 @@ kohuhu_ref,setup_slack_ns,0.010791
 kohuhu_ref,synth_cells,55555
 kohuhu_ref,timed_endpoints,25480
 kohuhu_ref,wire_length_um,229394
+kohuhu_ref-compact,bench_tile_cycles_2pass,1024
+kohuhu_ref-compact,bench_tile_cycles_3pass,1536
+kohuhu_ref-compact,cell_area_um2,8007.67
+kohuhu_ref-compact,core_area_um2,21408.8
+kohuhu_ref-compact,die_area_um2,21728.7
+kohuhu_ref-compact,excepted_endpoints,0
+kohuhu_ref-compact,exceptions,1
+kohuhu_ref-compact,hold_slack_ns,0.008889
+kohuhu_ref-compact,period_ns,0.889
+kohuhu_ref-compact,power_mw,70.4226
+kohuhu_ref-compact,setup_slack_ns,0.008644
+kohuhu_ref-compact,synth_cells,55555
+kohuhu_ref-compact,timed_endpoints,25480
+kohuhu_ref-compact,wire_length_um,261090
