@@ -30,9 +30,11 @@ configurations are those of commit 463d96c, and the commits after it add the com
   to those digests in CI and in `make signoff`. Every figure equals R4's. The release run
   (`signoff run signoff/kohuhu_ref.toml --release`) on that build gave SIGNOFF PASS.
 - The compact derivative (run D2, [record](runs/d2_compact_signoff.rst)): a die of 21,729 um2 against the goal of
-  22,500 um2, 15.1% under release 1.0. `make signoff VARIANT=compact` passed every check and every own check.
-  The release run (`signoff run signoff/kohuhu_ref-compact.toml --release`) on that build, after its figures were
-  recorded in runs/signoff.csv, gave SIGNOFF PASS. The [trials](runs/c1_compact_trials.rst) give the floorplans that were judged and why this one won.
+  22,500 um2, 15.1% under release 1.0. `make signoff VARIANT=compact` passed every own check and every sign-off
+  check but the record, which needs the derivative's figures recorded first. After `--record` wrote them to
+  runs/signoff.csv, the release run (`signoff run signoff/kohuhu_ref-compact.toml --release`) on that build gave
+  SIGNOFF PASS with 29 checks passed. The [trials](runs/c1_compact_trials.rst) give the floorplans that were judged
+  and why this one won.
 - The hand-off timing models of both now agree with the block. Release 1.0's were written without the block's OCV
   derates and read 10 to 32 ps more favourably than the block. The models are now measured on the routed block with
   its derates, one corner a session, as a late and an early model for each corner, and `make check-views` compares
@@ -41,7 +43,7 @@ configurations are those of commit 463d96c, and the commits after it add the com
 Both runs were made in fresh clones and brought to the release commit in place: R5 started at f7a9e16 and D2 at
 f0ad81d, both were pulled to b7da62a while they routed, and both were run again at 463d96c, where the content stamps
 reran only the stages whose inputs had changed (R5's finishing and views, D2's new port ECO and everything after it).
-No single `make signoff` of the release commit from a clean checkout was run. Later commits change documents only.
+No single `make signoff` of commit 463d96c from a clean checkout was run.
 
 Open, and not hidden by the pending list, which is empty:
 
@@ -52,8 +54,7 @@ Open, and not hidden by the pending list, which is empty:
   chip to apply.
 - The derivative's margins that remain small: clock-pin slew at TT (58.3 ps against 60 ps), the trees' offset at
   the crossing registers (26.6 ps against 30 ps) and the result stream's setup arc at SS (29.9 ps of margin).
-- The compact floorplan leaves room at placement and global routing for more, but a smaller outline than 66% was not
-  tried.
+- An outline smaller than the derivative's 66% utilization was not tried.
 
 ### Release 1.0 outline (run R5)
 
