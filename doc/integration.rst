@@ -590,10 +590,10 @@ FF, 0.77 V, 0 C    clk         198.3 ps       155.2 to 249.7 ps  5,679
 FF, 0.77 V, 0 C    axil_clk    223.8 ps       218.8 to 227.1 ps  162
 =================  ==========  =============  =================  ===========
 
-The port registers lie within 31.3 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
-between the two clocks are 26.6 ps apart at SS and 11.5 ps at FF, against 30 ps, because axil_clk's tree was balanced
-to clk's estimated arrival at the tree stage, which lay about 50 ps above its routed arrival. The 15 ps limit between
-the two clock ports at the chip is the block's.
+The port registers lie within 31.3 ps of their clock's mean at SS, 22.5 ps at TT and 19.1 ps at FF, against 44.45
+ps. The registers at the crossings between the two clocks are 26.6 ps apart at SS and 11.5 ps at FF, against 30 ps,
+because axil_clk's tree was balanced to clk's estimated arrival at the tree stage, which lay about 50 ps above its
+routed arrival. The 15 ps limit between the two clock ports at the chip is the block's.
 
 Slice placement
 ~~~~~~~~~~~~~~~

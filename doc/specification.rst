@@ -450,7 +450,7 @@ FF      axil_clk   223.8 ps        218.8-227.1 ps    8.3 ps
 ======  =========  ==============  ================  =========
 
 The trees hold 1,189 buffers and inverters, and a clk register sits 5 to 10 cells below its port. The port registers
-lie within 31.3 ps of the mean at SS against 44.45 ps, and the registers at the crossings between the clocks are
-26.6 ps apart at SS and 11.5 ps at FF against 30 ps. The worst register clock pin reads 58.3 ps of slew at TT against
-60 ps. The static drop was 2.06% on VSS and 1.69% on VDD, 0.94 points under the 3% limit, at the clock buffers at
-the top of the west channel.
+lie within 31.3 ps of the mean at SS, 22.5 ps at TT and 19.1 ps at FF, against 44.45 ps, and the registers at the
+crossings between the clocks are 26.6 ps apart at SS and 11.5 ps at FF against 30 ps. The worst register clock pin
+reads 58.3 ps of slew at TT against 60 ps. The static drop was 2.06% on VSS and 1.69% on VDD, 0.94 points under the
+3% limit, at the clock buffers at the top of the west channel.

@@ -65,7 +65,7 @@ Die area (the derivative's goal)               22,500 um2          21,729 um2, 1
 Setup slack, SS, func and scan_shift           0                   +8.6 ps func, +5,531 ps scan_shift
 Hold slack, SS and FF                          0                   +17.7 ps SS, +8.9 ps FF
 Clock-pin slew at TT                           60 ps               58.3 ps
-Port register skew, SS                         44.45 ps            31.3 ps
+Port register skew, SS, TT, FF                 44.45 ps            31.3, 22.5, 19.1 ps
 Trees' offset at crossing registers            30 ps               26.6 ps SS, 11.5 ps FF
 Static IR drop at the chip's bumps             3%                  2.06% VSS, 1.69% VDD
 Power, workload                                none                70.4 mW, 42.4 mW in the macros
