@@ -89,10 +89,10 @@ Choice
 ------
 
 C2 and C3 differ only in utilization. C3 took 3% more of the die and lost 7.6 ps more at global routing, still
-without overflow, and every worst path stayed inside a lane, so we carried C3 forward as the derivative at 66%
-(run D2), with the stronger grid. C2's settings at 64% ran as run D1 to global routing (setup -1.8 ps, TNS -1.9 ps,
-no overflow) and into detailed routing as a fallback, and it was stopped there to free its cores for run R5. C3's numbers in
-the tables above already include the stronger grid, C1's and C2's the release grid.
+without overflow, and every worst path stayed inside a lane, so we carried C3 forward as the derivative at 66% (run
+D2), with the stronger grid. C2's settings at 64% ran as run D1 to global routing (setup -1.8 ps, TNS -1.9 ps, no
+overflow) and into detailed routing as a fallback, and it was stopped there to free its cores for run R5. C3's
+numbers in the tables above already include the stronger grid, C1's and C2's the release grid.
 
 C1 placed better than C2 but lost it in repair after the tree. Its mask buffer in the corner also pushes the
 register file above it (its registers' centroid at y 46.6 um, against 4.9 um in C3), about 45 um from its pins on
