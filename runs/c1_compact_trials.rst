@@ -88,7 +88,7 @@ derivative uses that grid.
 Choice
 ------
 
-C2 and C3 differ only in utilization. C3 took 3% more of the die and lost 7.6 ps more at global routing, still
+C2 and C3 differ only in utilization. C3 has a 2.9% smaller die and lost 7.6 ps more at global routing, still
 without overflow, and every worst path stayed inside a lane, so we carried C3 forward as the derivative at 66% (run
 D2), with the stronger grid. C2's settings at 64% ran as run D1 to global routing (setup -1.8 ps, TNS -1.9 ps, no
 overflow) and into detailed routing as a fallback, and it was stopped there to free its cores for run R5. C3's
