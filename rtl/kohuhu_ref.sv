@@ -171,6 +171,7 @@ module kohuhu_ref
   for (genvar buffer = 0; buffer < 8; buffer++) begin : g_swath
     swath_buffer u_swath_buffer (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[buffer / 4]),
       .read_address  (read_address),
       .write_enable  (write_enable[buffer]),

@@ -142,14 +142,28 @@ module mask_unit
     write_address <= {mask_tag[INDEX_BITS], mask_tag[INDEX_BITS-1:SLOT_BITS]};
   end
 
+  // MACRO CLOCK GATE
+  // The macro's clock pin draws its full energy at every edge, enabled or not, so it is clocked only for an access.
+  logic chip_enable;
+  logic ram_clk;
+
+  assign chip_enable = mask_read | write_pending;
+
+  clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   // MACRO
   fakeram7_64x256 u_ram (
     .rd_out  (read_data),
     .addr_in (write_pending ? write_address : read_address),
     .we_in   (write_pending),
     .wd_in   (gather_word),
-    .clk     (clk),
-    .ce_in   (mask_read | write_pending)
+    .clk     (ram_clk),
+    .ce_in   (chip_enable)
   );
 
 endmodule
