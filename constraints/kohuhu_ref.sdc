@@ -49,7 +49,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" *]
+# Setup takes a BUFx2 at every input. Hold takes none at the data inputs, so that the chip may drive them from any
+# cell or an abutted flop.
+set clock_ports [get_ports {clk axil_clk}]
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ni {clk axil_clk}} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $clock_ports
+set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 # The aligner abuts the west edge. In scan shift every output sees the tester's load.
 set_load [expr {$mode eq "func" ? 4 : 10}] [get_ports s_tile_tready]
 set_load 10 [get_ports {m_res_tvalid m_res_tdata* m_res_tlast s_axil_*ready s_axil_*valid s_axil_*resp* s_axil_rdata* irq scan_out*}]
