@@ -21,7 +21,7 @@ RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/kohuhu_ref.sdc
 LIBRARY := flow/settings.tcl flow/lib.tcl $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
 
-.PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco ports finish views \
+.PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco finish views \
   ci-flow check-floorplan check-slices check-vt check-clocks check-views clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -92,7 +92,6 @@ cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
-ports: $(FLOW_BUILD)/10_ports.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/kohuhu_ref.lef
 
@@ -111,28 +110,13 @@ $(FLOW_BUILD)/10_detail_route.hash: flow/scripts/detail_route.tcl $(LIBRARY) $(B
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.hash
 	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$(FLOW_BUILD)/10_eco.hash: flow/scripts/eco.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_detail_route.odb FORCE
+$(FLOW_BUILD)/10_eco.hash: flow/scripts/eco.tcl flow/scripts/eco_steps.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_detail_route.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.hash
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl)
 
-# PORT ECO
-# A derivative mends unbuffered inputs and early port registers on the routed database before finishing. The
-# released block finishes from the ECO stage, so that its layout stays as released.
-ifeq ($(VARIANT),)
-FINISH_FROM := 10_eco
-else
-FINISH_FROM := 10_ports
-endif
-export FINISH_FROM
-
-$(FLOW_BUILD)/10_ports.hash: flow/scripts/eco_ports.tcl flow/scripts/eco_steps.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_eco.odb FORCE
-	$(stamp)
-$(FLOW_BUILD)/10_ports.odb: $(FLOW_BUILD)/10_ports.hash
-	$(call run,$(OPENROAD) flow/scripts/eco_ports.tcl)
-
 # The finishing stage writes the database, DEF, netlist and GDS together; its log is 6_final.log.
-$(FLOW_BUILD)/11_finish.hash: flow/scripts/finish.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/$(FINISH_FROM).odb FORCE
+$(FLOW_BUILD)/11_finish.hash: flow/scripts/finish.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_eco.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/11_finish.hash
 	$(call run,$(OPENROAD) flow/scripts/finish.tcl)

@@ -1,19 +1,26 @@
 source flow/lib.tcl
 source flow/backend_settings.tcl
+source flow/scripts/eco_steps.tcl
 
 open_routed_stage 10_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 annotate_routed_parasitics 10_detail_route {slow fast}
-set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
+set masters [cell_masters]
 
 # REPAIR ON EXTRACTED PARASITICS
 # Slew and fanout are repaired where they arise, in placement and after global routing. This round only catches
 # what extraction reads worse than the estimates.
 global_route -start_incremental
+
+# PORTS
+set ::SIGNOFF_MODE func
+source $sdc_file
+buffer_bare_inputs
+delay_early_port_registers
+unset ::SIGNOFF_MODE
+source $sdc_file
+unset_case_analysis [get_ports scan_en]
+
 repair_electrical
 repair_timing_both_views
 
@@ -36,32 +43,6 @@ foreach endpoint $endpoints {
   }
 }
 
-# LEGALISATION
-# Only new and resized cells move: every other placed cell is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/10_eco.congestion.rpt
-
-# DETAILED ROUTE
-# The router does not repair a routed database in place: it routes every guide again over the old wires, which
-# left about a million violations. Every signal wire goes, and all nets are routed again from their guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-route_stage 10_eco
+# LEGALISATION AND ROUTING
+legalize_edits $masters
+route_again 10_eco

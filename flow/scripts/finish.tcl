@@ -1,8 +1,7 @@
 source flow/lib.tcl
 source flow/backend_settings.tcl
 
-# A derivative's port ECO (10_ports) comes between the ECO and this stage; the released block finishes from the ECO.
-open_routed_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "10_eco"}]
+open_routed_stage 10_eco
 
 # FILL
 # Every row is filled and the taps stay.
