@@ -232,19 +232,24 @@ shift paths are timed and repaired, and sign-off's modes hold it by case analysi
 Clock trees
 -----------
 
-The clk tree is built by the tree builder from BUFx12 buffers, sized for M5 wires, in clusters of at most 12 sinks
-within 20 um. Three kinds of tap are then added by the clock script, each a buffer of its own hung on the tree net
-whose arrival suits it:
+The trees are built by the clock script from the gates outward, so that every register of a clock lies the same
+number of buffers below its port:
 
-- each macro clock pin gets a BUFx12 at its pin edge, about 60 ps ahead of the registers that drive its inputs at FF,
-  so that the macro inputs meet their 50 ps of hold;
-- the ungated registers in the swath channel (the rst_n and s_tile_tready port registers and the write unit's valid
-  flags) get a BUFx4f in the channel at the mean clk arrival at SS, since the tree reaches the channel only by a long
-  wire from the lanes;
-- a register more than 60 um from its leaf buffer gets a BUFx4f beside it on the same net, so that its gate still
-  clocks it and its clock pin stays within the 60 ps slew limit at TT.
+- A BUFx12 at each clock pin, held in place, drives the trunk, and the tree builder builds only the trees from those
+  buffers to the clock gates, from BUFx12 buffers sized for M5 wires in clusters of at most 12 sinks within 20 um.
+- Each clock gate drives one BUFx12 beside it, and that driver one BUFx6f leaf for each group of at most 16
+  registers within a 20 um square. Every gated register is therefore exactly two buffers below its gate.
+- The 57 registers on the clock ports themselves get the same two levels behind a BUFx4f that stands in for a gate.
+- Each macro has a clock gate at its clock pin, opened by the macro's chip enable, with a BUFx12 after it, since the
+  gate alone is too weak for the 25 fF pin. The nine gates hang on a tree of their own from a second BUFx12 at the
+  clk pin, about 60 ps ahead of the registers that drive the macro inputs at FF, so that those inputs meet their
+  50 ps of hold. If that tree runs early, delay buffers at its root make it later.
+- The ungated registers in the swath channels (the rst_n and s_tile_tready port registers and the write unit's
+  valid flags) get a BUFx4f in the channel at the mean clk arrival at SS.
 
-The axil_clk tree is far smaller, and BUFx4f delay buffers at its root bring its mean arrival up to clk's at SS.
+The tree buffers are SLVT. The axil_clk tree is far smaller, and BUFx4f delay buffers at its root bring its mean
+arrival up to clk's at SS. Without its own tree below each gate, the tree builder gave every gate an H-tree two to
+four buffers deep and padded the shallower branches with delay buffers (record K1).
 
 As built in run R4 (from the clock report on the extracted final database), the trees hold 1,147 buffers and
 inverters. A clk register sits 6 to 15 cells below its port, counting buffers and clock gates, and an axil_clk

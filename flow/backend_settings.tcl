@@ -1,13 +1,18 @@
 # CLOCK TREE
 # The platform's clock wire estimate is 51 ohm/um, M5 has 19, so the tree is sized for M5 with one strong buffer.
-set clock_buffer BUFx12_ASAP7_75t_L
+# Tree buffers are SLVT, which took about a sixth off each stage for a few hundred cells' leakage.
+set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 
 set clock_cluster_size 12
 set clock_cluster_diameter 20
+set clock_gate_driver BUFx12_ASAP7_75t_SL
+set clock_gate_stand_in BUFx4f_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
+set clock_leaf_size 16              ;# registers on one leaf buffer
+set clock_leaf_side 20              ;# um, square from which one leaf takes its registers
 set clock_tap_buffer BUFx4f_ASAP7_75t_L
 set channel_clock_tolerance 10      ;# ps, channel registers against the mean arrival at SS
-set clock_leaf_reach 60             ;# um, register to its leaf buffer
 set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
 set macro_clock_tolerance 10        ;# ps
 set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk

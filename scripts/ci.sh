@@ -15,6 +15,7 @@ step early signoff run signoff/kohuhu_ref.toml --early build/flow/6_global_place
 
 # COMPACT DERIVATIVE
 step flow_compact make ci-flow VARIANT=compact
+step layout_compact make check-layout VARIANT=compact LAYOUT_STAGES=6_global_place
 step floorplan_compact make check-floorplan VARIANT=compact CHECK_STAGE=6_global_place
 step slices_compact make check-slices VARIANT=compact CHECK_STAGE=6_global_place
 step early_compact signoff run signoff/kohuhu_ref-compact.toml --early build/compact/6_global_place.odb \

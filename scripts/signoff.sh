@@ -21,19 +21,20 @@ fi
 step signoff signoff run $config -j 8
 
 # OWN CHECKS
-step scan_shift scripts/scan_shift.sh $build/6_final.v
-step four_state_rtl scripts/four_state.sh
-step four_state_netlist scripts/four_state.sh $build/6_final.v
+# Each outline's simulations work in its own build folder, so that both can run from one checkout at once.
+step scan_shift env BUILD_DIR=$build/checks/scan_shift scripts/scan_shift.sh $build/6_final.v
+step four_state_rtl env BUILD_DIR=$build/checks/four_state_rtl scripts/four_state.sh
+step four_state_netlist env BUILD_DIR=$build/checks/four_state_netlist scripts/four_state.sh $build/6_final.v
 step slices_routed make check-slices VARIANT=$variant CHECK_STAGE=10_detail_route
 step slices_eco make check-slices VARIANT=$variant CHECK_STAGE=6_final
-step pass_latency scripts/pass_latency.sh
+step pass_latency env BUILD_DIR=$build/checks/pass_latency scripts/pass_latency.sh
 step vt make check-vt VARIANT=$variant CHECK_STAGE=6_final
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=6_final
 step clocks make check-clocks VARIANT=$variant CHECK_STAGE=6_final CHECK_SPEF=$build/11_finish.spef
 step feed_points make check-feed-points VARIANT=$variant
 step views make check-views VARIANT=$variant
-if [ -z "$variant" ]; then
-  step layout make check-layout
-fi
+step input_hold make check-input-hold VARIANT=$variant
+step layout make check-layout VARIANT=$variant
+step power scripts/power_report.tcl build/signoff/kohuhu_ref${variant:+-$variant}
 
 summary signoff

@@ -14,3 +14,10 @@ gds = "$flow/6_final.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 22500
+
+# POWER
+# Release 1.2: at least 5% under release 1.1's workload power of 70.42 mW.
+
+[[goal]]
+figure = "power_mw"
+max = 66.9

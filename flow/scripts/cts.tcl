@@ -9,52 +9,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS OFF
-# The tree builder would give the nine macros a tree of their own. Their clock pins leave the clock net here and
-# join the register tree once it is built.
-set macro_clock_pins {}
-foreach inst [macro_insts] {
-  set iterm [$inst findITerm clk]
-  lappend macro_clock_pins $iterm
-  $iterm disconnect
-}
-
-# TREES
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-detailed_placement
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Clock arrival at a pin of the tree at one corner, in ps.
-proc clock_arrival {pin clock corner} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
-  if {![dict exists $arrivals $clock $corner]} {
-    return ""
-  }
-  expr {[dict get $arrivals $clock $corner] * 1e12}
-}
-
-# TAPS
-# Every buffer output of the clk tree is a candidate tap, with its arrival at both corners.
-set taps {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst getFirstOutput]
-    set pin [$inst getName]/[[$output getMTerm] getName]
-    set arrivals [dict create slow [clock_arrival $pin clk slow] fast [clock_arrival $pin clk fast]]
-    lappend taps [list $pin [$output getNet] $arrivals {*}[$inst getLocation]]
-    lappend pending [$output getNet]
-  }
-}
-
 # A new clock buffer at x y, driving the given clock pins on a net of its own.
 proc add_tap_buffer {name master x y iterms} {
   set block [ord::get_db_block]
@@ -91,55 +45,265 @@ proc group_sinks {sinks} {
   }
 }
 
-# Each entry {buffer sink target x y} hangs on the tap nearest its buffer among those whose arrival plus the buffer's
-# own delay meets the target at the corner within the tolerance. Wire and buffer delay are measured and the tap chosen
-# again, three rounds.
+# Clock pins {y x iterm} in groups of at most size within squares of the given side, each group as {x y iterms}
+# with x y its centroid. A square with more pins is split along y.
+proc grid_groups {sinks side size} {
+  set squares {}
+  foreach sink $sinks {
+    lassign $sink y x
+    dict lappend squares [list [expr {$x / [dbu $side]}] [expr {$y / [dbu $side]}]] $sink
+  }
+  set groups {}
+  foreach square [lsort -dictionary [dict keys $squares]] {
+    set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $squares $square]]]
+    set count [expr {int(ceil([llength $members] / double($size)))}]
+    set share [expr {int(ceil([llength $members] / double($count)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $share} {
+      set group [lrange $members $first [expr {$first + $share - 1}]]
+      lappend groups [list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}] \
+        [lmap sink $group { lindex $sink 2 }]]
+    }
+  }
+  return $groups
+}
+
+# Leaf buffers for the given clock pins, one a group, returned as their input pins.
+proc build_leaves {name net iterms} {
+  set sinks [lmap iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    list $y $x $iterm
+  }]
+  set leaves {}
+  foreach group [grid_groups $sinks $::clock_leaf_side $::clock_leaf_size] {
+    lassign $group x y pins
+    lappend leaves [[add_tap_buffer ${name}_leaf_[llength $leaves] $::clock_leaf_buffer $x $y $pins] findITerm A]
+  }
+  return $leaves
+}
+
+# A clock buffer fixed at a pin on the south or north edge, in the given row counted from that edge. Left placed,
+# the tree builder moved these buffers to the middle of their tree.
+proc place_at_pin {buffer bterm row} {
+  set block [ord::get_db_block]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  if {[$pin yMin] <= [$core yMin]} {
+    set y [expr {[$core yMin] + $row * [$site getHeight]}]
+  } elseif {[$pin yMax] >= [$core yMax]} {
+    set y [expr {[$core yMax] - ($row + 1) * [$site getHeight]}]
+  } else {
+    error "clock pin [$bterm getName] is on neither the south nor the north edge"
+  }
+  foreach candidate [$block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      $buffer setOrient [$candidate getOrient]
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+}
+
+# MACRO CLOCK GATES
+# The clock gate in front of each macro stands at the macro's clock pin with a clock buffer after it, since an ICGx2
+# took 96 ps and a 161 ps edge to drive the 25 fF pin on its own.
+set macro_gates {}
+foreach inst [macro_insts] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set gate [$driver getInst]
+    }
+  }
+  lappend macro_gates $gate
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ?
+    [$macro_box xMin] - [dbu [expr {$macro_halo + 1}]] : [$macro_box xMax] + [dbu [expr {$macro_halo + 1}]]}]
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  set buffer [add_tap_buffer macro_clock_[llength $macro_gates] $clock_buffer $x [$pin_box yMin] [list $iterm]]
+  [$buffer findITerm A] connect $net
+}
+
+# CLOCK PORT BUFFERS
+# The port's own driver is a BUFx2, which took 69 ps and a 128 ps edge to carry clk over its trunk. A clock buffer
+# at each clock pin drives the trunk instead, and its output net is the root of the tree.
+foreach port {clk axil_clk} row {0 1} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set root [odb::dbNet_create $block ${port}_root]
+  $root setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${port}_root_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $root
+  place_at_pin $buffer $bterm $row
+}
+
+# The macros clock well ahead of the registers, so their gates take a tree of their own from the clk pin.
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_macro_buffer]
+place_at_pin $buffer [$block findBTerm clk] 2
+set branch [odb::dbNet_create $block clk_macro]
+$branch setSigType CLOCK
+[$buffer findITerm A] connect [[$block findBTerm clk] getNet]
+[$buffer findITerm Y] connect $branch
+foreach gate $macro_gates {
+  set input [$gate findITerm CLK]
+  $input disconnect
+  $input connect $branch
+}
+
+# GATED TREES
+# The tree builder gives each clock gate an H-tree of its own, two to four buffers deep by its register count, and
+# then delays every shallower branch to the deepest. Each gate here drives one driver buffer beside it, and the
+# driver the leaf buffers of its register groups, so that every gated register lies exactly two buffers below its
+# gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  set name gate_clock_$gate_index
+  set leaves [build_leaves $name $net $iterms]
+  lassign [$inst getLocation] x y
+  [[add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves] findITerm A] connect $net
+  incr gate_index
+}
+foreach port {clk axil_clk} {
+  set net [$block findNet ${port}_root]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  if {![llength $iterms]} continue
+  set name ${port}_ungated
+  set leaves [build_leaves $name $net $iterms]
+  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 0 }]] / [llength $leaves]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 1 }]] / [llength $leaves]}]
+  set driver [add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves]
+  [[add_tap_buffer ${name}_gate $clock_gate_stand_in $x $y [list [$driver findITerm A]]] findITerm A] connect $net
+  puts "$port: [llength $iterms] ungated registers on [llength $leaves] leaves"
+}
+puts "gated trees: $gate_index gates"
+
+# TREES
+clock_tree_synthesis -clk_nets {clk_root axil_clk_root clk_macro} \
+  -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+detailed_placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at a pin of the tree at one corner, in ps.
+proc clock_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  expr {[dict get $arrivals $clock $corner] * 1e12}
+}
+
+# TAPS
+# Every buffer output of the clk tree is a candidate tap, with its arrival at both corners.
+set taps {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [$inst getName] eq "clk_macro_buffer"} continue
+    set output [$inst getFirstOutput]
+    set pin [$inst getName]/[[$output getMTerm] getName]
+    set arrivals [dict create slow [clock_arrival $pin clk slow] fast [clock_arrival $pin clk fast]]
+    lappend taps [list $pin [$output getNet] $arrivals {*}[$inst getLocation]]
+    lappend pending [$output getNet]
+  }
+}
+
+# Each entry {driver sink target x y} hangs on the tap nearest its driver buffer among those whose arrival plus the
+# driver's own delay meets the target at the corner within the tolerance. Wire and driver delay are
+# measured and the tap chosen again, three rounds. The choice can swing between rounds, so the round with the
+# smallest worst miss is kept.
 proc hang_on_taps {entries corner tolerance} {
   set delays [lmap entry $entries { expr {25.0} }]
+  set best_round {}
   for {set round 0} {$round < 3} {incr round} {
     set chosen {}
     foreach entry $entries delay $delays {
-      lassign $entry buffer sink target buffer_x buffer_y
+      lassign $entry driver sink target driver_x driver_y
       set best ""
       foreach tap $::taps {
         lassign $tap pin net arrivals x y
         set arrival [dict get $arrivals $corner]
         if {$arrival eq ""} continue
         set miss [expr {abs($arrival + $delay - $target)}]
-        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         set cost [expr {$miss > $tolerance ? 1e12 * $miss + $distance : $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $pin $net $arrival]
         }
       }
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect [lindex $best 2]
-      lappend chosen [list [lindex $best 1] [lindex $best 3]]
+      connect_clock_input $driver [lindex $best 2]
+      lappend chosen [lrange $best 1 end]
     }
     estimate_parasitics -placement
     set delays {}
+    set worst 0.0
     foreach entry $entries tap $chosen {
-      lassign $entry buffer sink target
-      lassign $tap pin tap_arrival
+      lassign $entry driver sink target
+      lassign $tap pin net tap_arrival
       set arrival [clock_arrival $sink clk $corner]
       puts [format "round %d %s: target %.1f ps at %s, tap %s, clock %.1f ps at SS, %.1f ps at FF" $round $sink $target \
         $corner $pin [clock_arrival $sink clk slow] [clock_arrival $sink clk fast]]
       lappend delays [expr {$arrival - $tap_arrival}]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+    }
+    puts [format "round %d: worst miss %.1f ps" $round $worst]
+    if {![llength $best_round] || $worst < [lindex $best_round 0]} {
+      set best_round [list $worst $round $chosen]
     }
   }
+  lassign $best_round worst round chosen
+  foreach entry $entries tap $chosen {
+    connect_clock_input [lindex $entry 0] [lindex $tap 1]
+  }
+  estimate_parasitics -placement
+  puts [format "kept round %d: worst miss %.1f ps" $round $worst]
 }
 
-# MACRO CLOCK TAPS
-# Every fakeram input needs about 50 ps of hold. Each macro gets a clock buffer of its own at its pin edge, since a
-# fakeram clock pin loads 25 fF, and that buffer hangs on the ungated clk buffer whose output runs early enough for
-# the macro to clock macro_clock_lead ahead of the registers that drive its inputs at FF.
-set entries {}
-set index 0
-foreach iterm $macro_clock_pins {
-  set inst [$iterm getInst]
+proc connect_clock_input {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+# MACRO CLOCK BRANCH
+# Every fakeram input needs about 50 ps of hold. Delay buffers at the root of the macro tree bring the macro with the
+# earliest target to macro_clock_lead ahead of the registers that drive its inputs at FF.
+set targets {}
+foreach inst [macro_insts] {
+  set iterm [$inst findITerm clk]
   set inputs {}
   foreach input [$inst getITerms] {
     if {[$input isInputSignal] && $input ne $iterm && [$input getNet] ne "NULL"} {
@@ -155,24 +319,43 @@ foreach iterm $macro_clock_pins {
       lappend drivers $arrival
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $macro_clock_lead}]
-
-  set pin_box [$iterm getBBox]
-  set macro_box [$inst getBBox]
-  set x [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ?
-    [$macro_box xMin] - [dbu [expr {$macro_halo + 1}]] : [$macro_box xMax] + [dbu [expr {$macro_halo + 1}]]}]
-  set buffer [add_tap_buffer macro_clock_$index $clock_buffer $x [$pin_box yMin] [list $iterm]]
-  lappend entries [list $buffer [$inst getName]/clk $target $x [$pin_box yMin]]
+  lappend targets [list [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $macro_clock_lead}] \
+    [$inst getName]/clk]
+}
+lassign [lindex [lsort -real -index 0 $targets] 0] target sink
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set root [$block findInst clk_macro_buffer]
+set index 0
+while {[clock_arrival $sink clk fast] < $target - $macro_clock_tolerance && $index < 10} {
+  set net [[$root findITerm Y] getNet]
+  set delayed [odb::dbNet_create $block macro_clock_delay_$index]
+  $delayed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  set delay [odb::dbInst_create $block $delay_master macro_clock_delay_${index}_buffer]
+  $delay setLocation {*}[$root getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  set root $delay
+  estimate_parasitics -placement
   incr index
 }
-hang_on_taps $entries fast $macro_clock_tolerance
+foreach entry $targets {
+  lassign $entry target sink
+  puts [format "macro %s: target %.1f ps at FF, clock %.1f ps at FF, %.1f ps at SS" $sink $target \
+    [clock_arrival $sink clk fast] [clock_arrival $sink clk slow]]
+}
+puts "macro tree: $index delay buffers"
 
 # SWATH CHANNEL TAPS
-# The tree reaches the registers in the channels between facing swath buffer columns (the tile stream's port
-# registers among them) only by a long wire from the lanes, which broke the clock-pin slew limit, and buffering that
-# wire made them later than the port registers' mean. They hang instead on leaf buffers of their own in the channel,
-# one for each group within the cluster diameter, driven from the tap that brings them to the mean arrival at SS.
-# Clock gates stay where the tree put them, since their registers lie further down.
+# The ungated registers in the channels between facing swath buffer columns (the tile stream's port registers among
+# them) must meet the port registers' mean. They hang on leaf buffers of their own in the channel, one for each group
+# within the cluster diameter, driven from the tap that brings them to the mean arrival at SS.
 set channels [swath_channels]
 set tree_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
 foreach tap $taps {
@@ -205,40 +388,6 @@ foreach sinks $channel_sinks {
   }
 }
 hang_on_taps $entries slow $channel_clock_tolerance
-
-# LONG LEAF WIRES
-# Some leaf nets of the gated trees still reach registers over 60 um from their buffer (lane 1's entry column among
-# them), which left their clock pins just over the slew limit at TT after routing. Registers beyond clock_leaf_reach
-# get a leaf buffer of their own on the same net, one for each group within the cluster diameter, so that their
-# gate still clocks them.
-set far {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set net [$clock_pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  lassign [$driver getLocation] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $clock_leaf_reach]} {
-    dict lappend far [$net getName] [list $y $x $clock_pin]
-  }
-}
-set index 0
-dict for {name sinks} $far {
-  foreach group [group_sinks $sinks] {
-    lassign $group x y iterms
-    set buffer [add_tap_buffer leaf_clock_$index $clock_tap_buffer $x $y $iterms]
-    [$buffer findITerm A] connect [$block findNet $name]
-    puts "leaf buffer $index on $name: [llength $iterms] registers"
-    incr index
-  }
-}
 
 # REGISTER CLOCK BALANCE
 # axil_clk has a far smaller tree than clk. Delay buffers at its root bring its mean arrival up to clk's at SS, so
@@ -285,7 +434,6 @@ repair_timing_both_views
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

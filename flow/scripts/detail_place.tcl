@@ -19,7 +19,6 @@ unset_case_analysis [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
