@@ -176,8 +176,8 @@ check-vt:
 check-clocks:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_clocks.tcl
 
-# Hold from every input at FF and SS in both modes, with the SDC's driver and with none, on the final database and
-# sign-off's extraction. Each case reads the SDC in a session of its own, and every case runs before the target fails.
+# Hold from every input at FF and SS in both modes, behind the BUFx2 that the integration notes state and behind no
+# driver, on the final database and sign-off's extraction. Each case reads the SDC in a session of its own, and every case runs before the target fails.
 .PHONY: check-input-hold
 SIGNOFF_DIR ?= build/signoff/kohuhu_ref$(if $(VARIANT),-$(VARIANT))
 CHECK_REPORTS ?= $(FLOW_BUILD)
@@ -185,7 +185,7 @@ check-input-hold:
 	@failed=0; \
 	for corner in fast slow; do \
 	  for mode in func scan_shift; do \
-	    for driver in sdc ideal; do \
+	    for driver in stated ideal; do \
 	      CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DRIVER=$$driver CHECK_SIGNOFF=$(SIGNOFF_DIR) \
 	        CHECK_REPORTS=$(CHECK_REPORTS) $(OPENROAD) scripts/check_input_hold.tcl || failed=1; \
 	    done; \

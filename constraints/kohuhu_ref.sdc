@@ -49,8 +49,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # DRIVERS AND LOADS
-# Setup takes a BUFx2 at every input. Hold takes none at the data inputs, so that the chip may drive them from any
-# cell or an abutted flop.
+# Setup takes a BUFx2 at every input. Hold at the data inputs must hold whatever the chip drives them with, an
+# abutted flop included. The flow's sessions, which set input_hold_driver to none, take no driver there for hold,
+# and sign-off, which wants a driving cell on both edges, the strongest buffer with a 0 ps edge at its input.
 set clock_ports [get_ports {clk axil_clk}]
 set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
@@ -60,6 +61,10 @@ foreach port [get_ports -filter "direction == input" *] {
 }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $clock_ports
 set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+if {![info exists ::input_hold_driver] || $::input_hold_driver ne "none"} {
+  set_driving_cell -min -lib_cell BUFx24_ASAP7_75t_L -pin Y -input_transition_rise 0 -input_transition_fall 0 \
+    $data_inputs
+}
 # The aligner abuts the west edge. In scan shift every output sees the tester's load.
 set_load [expr {$mode eq "func" ? 4 : 10}] [get_ports s_tile_tready]
 set_load 10 [get_ports {m_res_tvalid m_res_tdata* m_res_tlast s_axil_*ready s_axil_*valid s_axil_*resp* s_axil_rdata* irq scan_out*}]

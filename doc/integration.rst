@@ -106,9 +106,11 @@ that edge.
 
 The chip's own timing must show, at SS and at FF, that every port meets its budget with the chip's drivers, wires
 and loads, and the block's Liberty views give the arcs inside the block from and to its clock ports. The sign-off
-inside the block assumed a BUFx2_ASAP7_75t_L driving every input, 4 fF on s_tile_tready and 10 fF on every other
-output. The views were written without that driving cell, so the chip's drivers apply. A driver weaker than that
-or a heavier load is timed by the views but lies outside what the block's electrical checks covered.
+inside the block assumed a BUFx2_ASAP7_75t_L driving every input for setup and no driver at all at the data inputs
+for hold, 4 fF on s_tile_tready and 10 fF on every other output. Hold at every input is therefore met whatever
+drives it, a stronger cell or a register abutting the pin included, and the chip's driver adds only margin. The
+views were written without any driving cell, so the chip's drivers apply. A driver weaker than a BUFx2 or a heavier
+load is timed by the views but lies outside what the block's electrical checks covered.
 
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.

@@ -36,6 +36,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
 set tap_cell TAPCELL_ASAP7_75t_L
 
+# CONSTRAINTS
+# The SDC gives sign-off a driving cell for hold at the data inputs. The flow's sessions take none, so that hold
+# repair covers any driver.
+set input_hold_driver none
+
 # SYNTHESIS
 # DFFHQx4 has no scan twin, and the fractional drives crowd the pins. Scan flops and clock gates come from the RTL
 # and the scan step only, so that no tool resizes a scripted register.

@@ -142,6 +142,42 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0 (57 of 285 windows)
      - 61,818, 7,942
+   * - K1
+     - trial
+     - block, gated trees, macro gates on a trunk tap, global route
+     - -3.4 (global route)
+     - -10.7
+     - +7.5 (FF, global route)
+     - 0
+     - not run
+     - 60,176, 7,717
+   * - K6
+     - trial
+     - block, clk on the south edge, tree stage only
+     - -0.9 (tree stage)
+     - -0.9
+     - +4.8 (FF, tree stage)
+     - not run
+     - not run
+     - 62,225, 7,841
+   * - K8
+     - 8e9b76c
+     - block, release 1.2 trees, global route
+     - -0.2 (global route)
+     - -0.2
+     - +9.0 (FF, global route)
+     - 0
+     - not run
+     - 59,912, 7,699
+   * - K8c
+     - 8e9b76c
+     - compact, release 1.2 trees, global route
+     - +4.1 (global route)
+     - 0
+     - +8.8 (FF, global route)
+     - 0
+     - not run
+     - 62,168, 7,875
 
 Records
 -------
@@ -156,3 +192,5 @@ Records
 - `C1 to C3 compact floorplan trials <c1_compact_trials.rst>`_
 - `D2 compact derivative <d2_compact_signoff.rst>`_
 - `R5 release 1.0 outline in release 1.1 <r5_release_rebuild.rst>`_
+- `A1 power and clock trees of R4 and D2 <a1_power_analysis.rst>`_
+- `K1 to K8 clock tree trials <k1_clock_tree_trials.rst>`_

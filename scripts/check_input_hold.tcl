@@ -7,8 +7,8 @@ set mode $::env(CHECK_MODE)
 set driver $::env(CHECK_DRIVER)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_final"}]
 set extractions {slow SS fast FF}
-if {![dict exists $extractions $corner] || $mode ni {func scan_shift} || $driver ni {sdc ideal}} {
-  error "CHECK_CORNER must be slow or fast, CHECK_MODE func or scan_shift and CHECK_DRIVER sdc or ideal"
+if {![dict exists $extractions $corner] || $mode ni {func scan_shift} || $driver ni {stated ideal}} {
+  error "CHECK_CORNER must be slow or fast, CHECK_MODE func or scan_shift and CHECK_DRIVER stated or ideal"
 }
 set spef $::env(CHECK_SIGNOFF)/parasitics/[dict get $extractions $corner].spef
 set report [file join $::env(CHECK_REPORTS) input_hold_${corner}_${mode}_$driver.rpt]
@@ -60,14 +60,17 @@ read_db $build_dir/$stage.odb
 read_spef $spef
 
 # CONSTRAINTS
-# The ideal case drops the SDC's driving cells before the port budgets are measured, so that every input, the clock
-# ports included, has a 0 ps edge and no driver delay, and the reference registers are picked from those trees.
+# The integration notes state a BUFx2_ASAP7_75t_L on both edges of every input, and the stated case puts it on each
+# port that the SDC drives. The ideal case drops the SDC's driving cells, so that every input, the clock ports
+# included, has a 0 ps edge and no driver delay. Both happen before the port budgets are measured, since their
+# reference registers are picked from the trees as driven.
+set stated_driver BUFx2_ASAP7_75t_L
 set drivers {}
 rename ::set_driving_cell ::set_driving_cell_of_sdc
 proc ::set_driving_cell {args} {
   lappend ::drivers $args
-  if {$::driver eq "sdc"} {
-    set_driving_cell_of_sdc {*}$args
+  if {$::driver eq "stated"} {
+    set_driving_cell_of_sdc -lib_cell $::stated_driver -pin Y [lindex $args end]
   }
 }
 
@@ -80,9 +83,8 @@ if {![llength $drivers]} {
   error "the SDC gives the inputs no driving cell"
 }
 set label ideal
-if {$driver eq "sdc"} {
-  set words [lindex $drivers 0]
-  set label [lindex $words [lsearch -exact $words -lib_cell]+1]
+if {$driver eq "stated"} {
+  set label $stated_driver
 } else {
   set_input_transition 0 [all_inputs]
 }

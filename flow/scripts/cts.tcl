@@ -82,29 +82,16 @@ proc build_leaves {name net iterms} {
   return $leaves
 }
 
-# A clock buffer fixed at a pin on the south or north edge, in the given row counted from that edge. Left placed,
-# the tree builder moved these buffers to the middle of their tree.
-proc place_at_pin {buffer bterm row} {
+# A clock buffer at the core's edge next to a pin, to be legalised.
+proc place_at_pin {buffer bterm} {
   set block [ord::get_db_block]
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set site [[lindex [$block getRows] 0] getSite]
-  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
-  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
-  if {[$pin yMin] <= [$core yMin]} {
-    set y [expr {[$core yMin] + $row * [$site getHeight]}]
-  } elseif {[$pin yMax] >= [$core yMax]} {
-    set y [expr {[$core yMax] - ($row + 1) * [$site getHeight]}]
-  } else {
-    error "clock pin [$bterm getName] is on neither the south nor the north edge"
-  }
-  foreach candidate [$block getRows] {
-    if {[lindex [$candidate getOrigin] 1] == $y} {
-      $buffer setOrient [$candidate getOrient]
-    }
-  }
+  set master [$buffer getMaster]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
   $buffer setLocation $x $y
-  $buffer setPlacementStatus FIRM
+  $buffer setPlacementStatus PLACED
 }
 
 # MACRO CLOCK GATES
@@ -132,8 +119,9 @@ foreach inst [macro_insts] {
 
 # CLOCK PORT BUFFERS
 # The port's own driver is a BUFx2, which took 69 ps and a 128 ps edge to carry clk over its trunk. A clock buffer
-# at each clock pin drives the trunk instead, and its output net is the root of the tree.
-foreach port {clk axil_clk} row {0 1} {
+# at each clock pin drives the trunk instead, and its output net is the root of the tree. The pin buffers are
+# legalised at once and then held, since the tree builder moved them to the middle of their trees.
+foreach port {clk axil_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set root [odb::dbNet_create $block ${port}_root]
@@ -145,12 +133,12 @@ foreach port {clk axil_clk} row {0 1} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${port}_root_buffer]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $root
-  place_at_pin $buffer $bterm $row
+  place_at_pin $buffer $bterm
 }
 
 # The macros clock well ahead of the registers, so their gates take a tree of their own from the clk pin.
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_macro_buffer]
-place_at_pin $buffer [$block findBTerm clk] 2
+place_at_pin $buffer [$block findBTerm clk]
 set branch [odb::dbNet_create $block clk_macro]
 $branch setSigType CLOCK
 [$buffer findITerm A] connect [[$block findBTerm clk] getNet]
@@ -159,6 +147,10 @@ foreach gate $macro_gates {
   set input [$gate findITerm CLK]
   $input disconnect
   $input connect $branch
+}
+detailed_placement
+foreach name {clk_root_buffer axil_clk_root_buffer clk_macro_buffer} {
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # GATED TREES
