@@ -15,7 +15,9 @@ set clock_tap_buffer BUFx4f_ASAP7_75t_L
 set channel_clock_tolerance 10      ;# ps, channel registers against the mean arrival at SS
 set macro_clock_lead 60             ;# ps, macro clock pins ahead of their input registers at FF
 set macro_clock_tolerance 10        ;# ps
-set clock_balance_tolerance 5       ;# ps, axil_clk mean arrival against clk
+set clock_balance_tolerance 5       ;# ps, axil_clk crossing registers against clk's
+# Routed, axil_clk's delay chain came out 16 to 19 ps later against clk's tree than on the tree stage's estimates.
+set clock_balance_lead 10           ;# ps, axil_clk crossing registers ahead of clk's on the estimates
 # Sign-off extracts the layout afresh, and hold inside a block reads a few ps worse at the top than alone.
 set setup_margin 5
 set hold_margin 10

@@ -68,6 +68,18 @@ proc grid_groups {sinks side size} {
   return $groups
 }
 
+# The mean location of the given pins' instances.
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] left bottom
+    incr x $left
+    incr y $bottom
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
 # Leaf buffers for the given clock pins, one a group, returned as their input pins.
 proc build_leaves {name net iterms} {
   set sinks [lmap iterm $iterms {
@@ -155,9 +167,9 @@ foreach name {clk_root_buffer axil_clk_root_buffer clk_macro_buffer} {
 
 # GATED TREES
 # The tree builder gives each clock gate an H-tree of its own, two to four buffers deep by its register count, and
-# then delays every shallower branch to the deepest. Each gate here drives one driver buffer beside it, and the
-# driver the leaf buffers of its register groups, so that every gated register lies exactly two buffers below its
-# gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
+# then delays every shallower branch to the deepest. Each gate here moves to the centroid of its register groups'
+# leaf buffers and drives one driver buffer there, and the driver the leaves, so that every gated register lies
+# exactly two buffers below its gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
 set gate_index 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
@@ -170,7 +182,8 @@ foreach inst [$block getInsts] {
   }
   set name gate_clock_$gate_index
   set leaves [build_leaves $name $net $iterms]
-  lassign [$inst getLocation] x y
+  lassign [centroid $leaves] x y
+  $inst setLocation $x $y
   [[add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves] findITerm A] connect $net
   incr gate_index
 }
@@ -185,8 +198,7 @@ foreach port {clk axil_clk} {
   if {![llength $iterms]} continue
   set name ${port}_ungated
   set leaves [build_leaves $name $net $iterms]
-  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 0 }]] / [llength $leaves]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 1 }]] / [llength $leaves]}]
+  lassign [centroid $leaves] x y
   set driver [add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves]
   [[add_tap_buffer ${name}_gate $clock_gate_stand_in $x $y [list [$driver findITerm A]]] findITerm A] connect $net
   puts "$port: [llength $iterms] ungated registers on [llength $leaves] leaves"
@@ -382,13 +394,40 @@ foreach sinks $channel_sinks {
 hang_on_taps $entries slow $channel_clock_tolerance
 
 # REGISTER CLOCK BALANCE
-# axil_clk has a far smaller tree than clk. Delay buffers at its root bring its mean arrival up to clk's at SS, so
-# the crossings lose neither setup nor hold.
+# axil_clk has a far smaller tree than clk. Delay buffers at its root bring the mean arrival of its registers on
+# paths with clk to that of the clk registers on those paths at SS, less clock_balance_lead, so that the crossings
+# lose neither setup nor hold once routed.
+set crossing {clk {} axil_clk {}}
+foreach pin [get_pins -hier */CLK] {
+  set inst [$pin instance]
+  if {![string match SDF* [get_property $inst ref_name]] || [clock_arrival [get_full_name $pin] axil_clk slow] eq ""} {
+    continue
+  }
+  set others [get_fanin -to [get_pins -of_objects $inst -filter "direction == input"] -startpoints_only -only_cells \
+    -flat -trace_arcs enabled]
+  lappend others {*}[get_fanout -from [get_pins -of_objects $inst -filter "direction == output"] -endpoints_only \
+    -only_cells -flat -trace_arcs enabled]
+  foreach other $others {
+    set other_pin [get_full_name $other]/CLK
+    if {[sta::find_pin $other_pin] ne "NULL" && [clock_arrival $other_pin clk slow] ne ""} {
+      dict lappend crossing clk $other_pin
+      dict lappend crossing axil_clk [get_full_name $pin]
+    }
+  }
+}
+proc crossing_lag {crossing} {
+  set means {}
+  foreach clock {clk axil_clk} {
+    set pins [lsort -unique [dict get $crossing $clock]]
+    lappend means [expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $clock slow }]] / [llength $pins]}]
+  }
+  expr {[lindex $means 0] - [lindex $means 1] - $::clock_balance_lead}
+}
 set port [$block findBTerm axil_clk]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
 set port_y [[$block getCoreArea] yMin]
-set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+set lag [crossing_lag $crossing]
 set index 0
 while {$lag > $clock_balance_tolerance} {
   set net [$port getNet]
@@ -406,10 +445,11 @@ while {$lag > $clock_balance_tolerance} {
   incr index
 
   estimate_parasitics -placement
-  set step [expr {$lag - ([mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow])}]
+  set step [expr {$lag - [crossing_lag $crossing]}]
   set lag [expr {$lag - $step}]
   if {$lag < $step / 2} break
 }
+puts [format "axil_clk crossing registers %.1f ps ahead of clk's at SS, less the lead" [expr {-$lag}]]
 puts "axil_clk: $index delay buffers"
 detailed_placement
 estimate_parasitics -placement
