@@ -68,18 +68,6 @@ proc grid_groups {sinks side size} {
   return $groups
 }
 
-# The mean location of the given pins' instances.
-proc centroid {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] left bottom
-    incr x $left
-    incr y $bottom
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
 # Leaf buffers for the given clock pins, one a group, returned as their input pins.
 proc build_leaves {name net iterms} {
   set sinks [lmap iterm $iterms {
@@ -167,9 +155,11 @@ foreach name {clk_root_buffer axil_clk_root_buffer clk_macro_buffer} {
 
 # GATED TREES
 # The tree builder gives each clock gate an H-tree of its own, two to four buffers deep by its register count, and
-# then delays every shallower branch to the deepest. Each gate here moves to the centroid of its register groups'
-# leaf buffers and drives one driver buffer there, and the driver the leaves, so that every gated register lies
-# exactly two buffers below its gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
+# then delays every shallower branch to the deepest. Each gate here drives one driver buffer beside it, and the
+# driver the leaf buffers of its register groups, so that every gated register lies exactly two buffers below its
+# gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
+# A gate stays where placement put it, near its enable logic: moved to its leaves, it missed setup at its enable by
+# up to 9 ps at the tree stage and made clk 10 ps later.
 set gate_index 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
@@ -182,8 +172,7 @@ foreach inst [$block getInsts] {
   }
   set name gate_clock_$gate_index
   set leaves [build_leaves $name $net $iterms]
-  lassign [centroid $leaves] x y
-  $inst setLocation $x $y
+  lassign [$inst getLocation] x y
   [[add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves] findITerm A] connect $net
   incr gate_index
 }
@@ -198,7 +187,8 @@ foreach port {clk axil_clk} {
   if {![llength $iterms]} continue
   set name ${port}_ungated
   set leaves [build_leaves $name $net $iterms]
-  lassign [centroid $leaves] x y
+  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 0 }]] / [llength $leaves]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 1 }]] / [llength $leaves]}]
   set driver [add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves]
   [[add_tap_buffer ${name}_gate $clock_gate_stand_in $x $y [list [$driver findITerm A]]] findITerm A] connect $net
   puts "$port: [llength $iterms] ungated registers on [llength $leaves] leaves"
