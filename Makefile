@@ -207,7 +207,7 @@ check-feed-points: $(FLOW_BUILD)/3_pdn.odb
 # Each outline must rebuild its released layout exactly: its stages' DEFs against the digests committed from its
 # release build.
 .PHONY: check-layout record-layout
-LAYOUT_STAGES ?= 6_global_place 7_detail_place 8_cts
+LAYOUT_STAGES ?= 6_global_place 7_detail_place 8_cts 6_final
 LAYOUT_DIGESTS := flow/release_layout$(if $(VARIANT),_$(VARIANT)).sha256
 export LAYOUT_DIGESTS
 check-layout:

@@ -9,14 +9,12 @@ kohuhu_ref builds the reference image for one sensor tap. It takes the same 32 x
 its recipe in an AXI4-Lite register file.
 
 The chip carries sixteen instances of one hard macro in ASAP7, timed at 889 ps (1.125 GHz) at the SS corner. The
-outline is a rectangle of 140.40 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9 over
-the whole outline, so nothing of the chip is routed across an instance. Release 1.1 also gives a compact derivative
-of the same block in an outline of 129.384 x 167.940 um, and the last section describes it.
+outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9
+over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
+fits an outline of 129.276 x 167.670 um, and the last section describes it.
 
-Measured figures in these notes come from run R4, the build of release 1.0 (commit e1cefc4), which passed
-sign-off, and each stands in one place with the run named. Run R5 built the same layout again in release 1.1, with
-every figure equal to R4's, and the timing models and their figures come from it. A few analyses were made on the
-database of the earlier run R2 and say so.
+Measured figures in these notes come from run R6, the build of release 1.2 (commit 83bef9a), and each stands in one
+place with the run named. Figures of earlier runs say so.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
@@ -37,7 +35,8 @@ Pins
 
 Every signal pin is 0.2 um deep from the edge, 0.032 um wide on M6 and 0.024 um wide on M4 and M5. Positions are
 pin centres in block coordinates, y along the west and east edges and x along the south and north edges. A bus runs
-bit 0 first, from south to north or from west to east.
+bit 0 first, from south to north or from west to east. The table is printed by scripts/pin_table.tcl from the final
+database of run R6.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -51,28 +50,30 @@ east   M4     m_res_tlast                             160.332
 east   M4     m_res_tready                            161.820
 east   M4     m_res_tvalid                            163.308
 south  M5     s_axil_araddr[0] to [7]                 14.604 to 22.380       about 1.1 on this edge
-south  M5     s_axil_arready, s_axil_arvalid          23.484, 24.588
-south  M5     s_axil_awaddr[0] to [7]                 25.740 to 33.516
-south  M5     s_axil_awready, s_axil_awvalid          34.620, 35.724
+south  M5     s_axil_arready                          23.484
+south  M5     s_axil_arvalid                          24.588
+south  M5     s_axil_awaddr[0] to [7]                 25.692 to 33.468
+south  M5     s_axil_awready                          34.620
+south  M5     s_axil_awvalid                          35.724
 south  M5     s_axil_bready                           36.828
-south  M5     s_axil_bresp[0] to [1]                  37.932 to 39.084
-south  M5     s_axil_bvalid                           40.188
-south  M5     s_axil_rdata[0] to [31]                 41.292 to 75.756
+south  M5     s_axil_bresp[0] to [1]                  37.932 to 39.036
+south  M5     s_axil_bvalid                           40.140
+south  M5     s_axil_rdata[0] to [31]                 41.292 to 75.708
 south  M5     s_axil_rready                           76.860
-south  M5     s_axil_rresp[0] to [1]                  77.964 to 79.116
-south  M5     s_axil_rvalid                           80.220
-south  M5     s_axil_wdata[0] to [31]                 81.324 to 115.788
-south  M5     s_axil_wready                           116.892
-south  M5     s_axil_wstrb[0] to [3]                  117.996 to 121.356
-south  M5     s_axil_wvalid                           122.460
-south  M5     irq                                     123.564
-south  M5     axil_clk                                124.668
-south  M5     axil_rst_n                              125.820
+south  M5     s_axil_rresp[0] to [1]                  77.964 to 79.068
+south  M5     s_axil_rvalid                           80.172
+south  M5     s_axil_wdata[0] to [31]                 81.276 to 115.740
+south  M5     s_axil_wready                           116.844
+south  M5     s_axil_wstrb[0] to [3]                  117.996 to 121.308
+south  M5     s_axil_wvalid                           122.412
+south  M5     irq                                     123.516
+south  M5     axil_clk                                124.620
+south  M5     axil_rst_n                              125.772
 north  M5     clk                                     15.660                 about 3.2 on this edge
-north  M5     rst_n                                   18.876
+north  M5     rst_n                                   18.828
 north  M5     scan_en                                 22.044
 north  M5     scan_in[0] to [15]                      25.260 to 73.404
-north  M5     scan_out[0] to [15]                     76.620 to 124.764
+north  M5     scan_out[0] to [15]                     76.572 to 124.716
 =====  =====  ======================================  =====================  =========================
 
 The 302 signal pins and the two supply nets are every pin of the abstract. VDD and VSS are described under Power.
@@ -115,7 +116,7 @@ load is timed by the views but lies outside what the block's electrical checks c
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
 The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
-every corner, which is 44.45 ps for clk. In run R4 the worst port register lay 38.1 ps from the mean.
+every corner, which is 44.45 ps for clk. In run R6 the worst port register lay 35.4 ps from the mean.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -124,13 +125,13 @@ The hand-off SDCs stand alone and use plain numbers only. The block's own constr
 the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
 instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
 -min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF. The arrivals below are
-run R4's, and each SDC names its reference registers in its header.
+run R6's, and each SDC names its reference registers in its header.
 
 ========  ===========  ============  ===================================================
 Clock     SS late, ps  FF early, ps  Effect on the func port delays
 ========  ===========  ============  ===================================================
-clk       368.9        198.6         s_tile_* inputs -max 723.9, m_res_* outputs -max 31.1
-axil_clk  396.2        199.8         s_axil_* inputs -max 1,376.2, outputs -max 583.8
+clk       267.6        155.7         s_tile_* inputs -max 622.6, m_res_* outputs -max 132.4
+axil_clk  275.4        148.2         s_axil_* inputs -max 1,255.4, outputs -max 704.6
 ========  ===========  ============  ===================================================
 
 At another corner the reference arrival differs, and the hand-off delays are then pessimistic at the inputs and
@@ -139,7 +140,7 @@ which the block meets with its own constraints. Each SDC states the reference ar
 delays can be shifted for another corner.
 
 Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints (the views
-stage does this and keeps an SDC only if it agrees). In run R4 the arrival at every input, the required time at
+stage does this and keeps an SDC only if it agrees). In run R6 the arrival at every input, the required time at
 every output, the worst slack at every port, the clocks and all other constraints agreed to within 0.001 ps.
 
 Timing views
@@ -161,9 +162,9 @@ The table gives the worst arc of each port group in the SS and FF late models ag
 the block. The inside time is counted from the same reference register as the budget. For setup it is the model's
 setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
 clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
-arrivals are measured as the model is written, without port drivers, and are 356.6 and 308.7 ps for clk and 389.3
-and 338.8 ps for axil_clk at SS, 222.4 and 193.8 ps for clk and 224.6 and 197.1 ps for axil_clk at FF (runs R4 and
-R5, late and early). Setup and hold are read at an input transition of 0 ps.
+arrivals are measured as the model is written, without port drivers, and are 254.2 and 216.2 ps for clk and 268.6
+and 234.3 ps for axil_clk at SS, 175.9 and 150.6 ps for clk and 165.3 and 145.5 ps for axil_clk at FF (run R6, late
+and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
 outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
@@ -171,40 +172,41 @@ outside is 0 ps and the margin is the negative inside time less the hold uncerta
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       390.4      116.6      218.4      288.6
-\                               hold    s_tile_tdata[2]     -31.4      23.4       -10.1      2.1
-\                               output  s_tile_tready       199.6      307.4      111.8      395.2
-Result stream       400 of 889  setup   m_res_tready        407.9      54.1       250.2      211.8
-\                               hold    m_res_tready        -40.4      32.4       -18.6      10.6
-\                               output  m_res_tvalid        236.4      225.6      137.7      324.3
-Register interface  980 of      setup   s_axil_arvalid      243.6      527.4      133.2      637.8
-\                   1,778       hold    s_axil_wvalid (SS)  -9.1       1.1        -3.2       -4.8
-                                        s_axil_bready (FF)
-\                               output  irq                 193.5      577.5      96.8       674.2
-Core reset          490 of 889  setup   rst_n               202.0      170.0      114.8      257.2
-\                               hold    rst_n               -49.9      41.9       -33.0      25.0
+Tile stream         355 of 889  setup   s_tile_tvalid       356.6      150.4      206.2      300.8
+\                               hold    s_tile_tdata[5]     -51.9      43.9       -18.3      10.3
+\                               output  s_tile_tready       193.9      313.1      95.4       411.6
+Result stream       400 of 889  setup   m_res_tready        402.3      59.7       248.5      213.5
+\                               hold    m_res_tready        -37.5      29.5       -24.7      16.7
+\                               output  m_res_tvalid        223.5      238.5      119.4      342.6
+Register interface  980 of      setup   s_axil_arvalid      244.4      526.6      136.9      634.1
+\                   1,778       hold    s_axil_awaddr[5]    -43.6      35.6       -19.6      11.6
+\                               output  s_axil_wready       202.7      568.3      103.6      667.4
+Core reset          490 of 889  setup   rst_n               153.0      219.0      92.4       279.6
+\                               hold    rst_n               -30.6      22.6       -20.9      12.9
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table is run R5's, printed by make check-views. The TT model
-lies between the two, with its smallest margin of -1.3 ps on the hold of s_axil_bready. The scan ports are not in
-the table, because they are timed in scan shift and the models are written in functional mode only. Their arcs are
-in the models and are checked against the block like the others. The unread inputs and tied outputs have no arc.
+The table is run R6's, printed by make check-views. The TT model lies between the two, with its smallest margin of
+19.1 ps on the hold of rst_n. The scan ports are not in the table, because they are timed in scan shift and the
+models are written in functional mode only. Their arcs are in the models and are checked against the block like the
+others. The unread inputs and tied outputs have no arc.
 
-A negative hold margin is the delay that the chip's driver and wire must add at that pin. Without any driver the
-block misses hold at FF by 4.8 ps at s_axil_bready and at TT by 1.3 ps, and the models show this in their hold
-arcs. The block's sign-off assumed a BUFx2_ASAP7_75t_L on every input, and with it the hold margin is at least
-9.2 ps at FF (s_tile_tdata[10]), so a chip driver at least as slow as a BUFx2_ASAP7_75t_L meets the budget.
+Every hold margin is positive with no driver at the pin, so hold at the block's inputs needs nothing from the chip's
+driver or wire. The block's own check (make check-input-hold) times hold from every input at FF and SS in both modes
+behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +10.3 ps at FF
+(s_tile_tdata[5]) and +22.6 ps at SS without a driver in run R6. Release 1.0 needed the chip's driver for hold at
+s_axil_bready (-4.8 ps at FF without it).
 
 The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On run
 R4's database the worst setup and the worst hold paths of every port at SS and FF, with the sign-off constraints,
-pass through no fakeram macro.
+passed through no fakeram macro. This trace was not repeated on release 1.2's databases.
 
 Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
 of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R4's
-database the late arrival at the registers moves as follows.
+database the late arrival at the registers moved as follows. Release 1.2 puts a BUFx12 at each clock pin, which takes
+the edge of the pin, and these figures were not measured again on its trees.
 
 ==============  ===========  ===========  ===========  ===========
 Clock edge      SS clk       SS axil_clk  FF clk       FF axil_clk
@@ -241,21 +243,24 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R4 with the SPEF of the finishing stage by the clock report
+measured on the final database of run R6 with the SPEF of the finishing stage by the clock report
 (scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
-midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree to
-0.1 ps.
+midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree
+within 0.1 ps. Skew is the latest register less the earliest.
 
-=================  ==========  =============  =================  ===========
-Corner (run R4)    Clock       Mean arrival   Register arrivals  Registers
-=================  ==========  =============  =================  ===========
-SS, 0.63 V, 100 C  clk         343.8 ps       297.8 to 401.9 ps  5,679
-SS, 0.63 V, 100 C  axil_clk    370.1 ps       366.0 to 374.0 ps  162
-TT, 0.70 V, 25 C   clk         260.4 ps       224.5 to 306.8 ps  5,679
-TT, 0.70 V, 25 C   axil_clk    271.2 ps       268.3 to 274.2 ps  162
-FF, 0.77 V, 0 C    clk         213.4 ps       183.3 to 252.9 ps  5,679
-FF, 0.77 V, 0 C    axil_clk    214.0 ps       211.7 to 216.5 ps  162
-=================  ==========  =============  =================  ===========
+=================  ==========  =============  =================  ===========  ===========
+Corner (run R6)    Clock       Mean arrival   Register arrivals  Skew         Registers
+=================  ==========  =============  =================  ===========  ===========
+SS, 0.63 V, 100 C  clk         246.8 ps       214.8 to 283.8 ps  68.9 ps      5,679
+SS, 0.63 V, 100 C  axil_clk    258.2 ps       250.2 to 261.8 ps  11.6 ps      162
+TT, 0.70 V, 25 C   clk         196.3 ps       169.7 to 227.8 ps  58.1 ps      5,679
+TT, 0.70 V, 25 C   axil_clk    194.7 ps       188.4 to 197.7 ps  9.2 ps       162
+FF, 0.77 V, 0 C    clk         169.2 ps       144.8 to 200.9 ps  56.1 ps      5,679
+FF, 0.77 V, 0 C    axil_clk    158.1 ps       152.9 to 160.9 ps  8.0 ps       162
+=================  ==========  =============  =================  ===========  ===========
+
+The registers on paths between the two clocks lie 15.5 ps apart at SS and 8.7 ps at FF. Each macro's clock is gated
+by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is accessed.
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
 
@@ -337,17 +342,20 @@ origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um betw
 The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
 drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
 
-In run R4 the worst static drop at the feed points was 2.80% of the supply on VSS (19.6 mV at TT) and 1.96% on VDD
-(13.7 mV), both at clock buffers in the swath channel (x 26.7 um), which lies between the macro columns where only
-the M5 and M6 straps reach the cells.
+In run R6 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
 
-===========================================  ===============
-Power at the workload, typical corner        Run R4
-===========================================  ===============
-total                                        69.7 mW
-in the nine macros                           42.4 mW
-the rest (standard cells)                    27.2 mW
-===========================================  ===============
+===========================================  ===============  ===============
+Power at the workload, typical corner        Run R4 (1.0)     Run R6 (1.2)
+===========================================  ===============  ===============
+total                                        69.7 mW          52.5 mW
+in the nine macros                           42.4 mW          28.5 mW
+clock network                                7.9 mW           4.9 mW
+registers                                    9.2 mW           9.2 mW
+combinational logic                          10.1 mW          9.9 mW
+===========================================  ===============  ===============
+
+Release 1.2 gates each macro's clock with its chip enable, which took the macros' clock-pin power from 27.2 to
+13.3 mW under the workload, in which the swath buffers are enabled on 54% of cycles and the mask buffer on 5%.
 
 The activity comes from the sign-off workload, a gate-level simulation of the final netlist that runs the
 testbench's workload test at the signed-off clock period. The IR analysis adds 1.5 mW for each of the eight swath
@@ -394,7 +402,8 @@ The sample, square and sum registers of each lane stage are placed by script bef
 there, so they survive every later step. Each stage forms one column per lane, one register per row with bit 0 at
 the south. A column holds its registers in the order of the table, each from bit 0 up, so a bit keeps its row from
 stage to stage. Lane 0 starts at y 11.34 um and lane 1 at y 123.39 um, and the x is the same for both lanes. Sites
-are the lower-left corners of the cells, in the final database of run R2.
+are the lower-left corners of the cells, in the final database of run R2. Release 1.2's core is one site (0.054 um)
+narrower, and the table was not printed again for it.
 
 =====  ==============================================================  ==========  ==========
 Stage  Registers, from the south                                       Per lane    x (um)
@@ -456,10 +465,10 @@ Compact derivative
 
 The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
 cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
-straps and the timing views differ, and this section gives them. Its figures come from run D2, the derivative's
-build of release 1.1.
+straps and the timing views differ, and this section gives them. Its figures come from run D3, the derivative's
+build of release 1.2, except where a figure names run D2 of release 1.1.
 
-The outline is a rectangle of 129.384 x 167.940 um (21,729 um2) with the core 0.54 um inside each edge. The abstract
+The outline is a rectangle of 129.276 x 167.670 um (21,676 um2) with the core 0.54 um inside each edge. The abstract
 blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
 ``make views VARIANT=compact`` into build/compact/views.
 
@@ -468,56 +477,56 @@ Pins
 
 Pins have the same layers, depths and widths as the block's, in the same order on the same edges. Only the tile
 stream's span differs: it lies beside the swath buffers, from 52% to 98% of the west edge's length. The table is
-printed by scripts/pin_table.tcl from the final database of run D2.
+printed by scripts/pin_table.tcl from the final database of run D3.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
 =====  =====  ======================================  =====================  =========================
-west   M6     s_tile_tdata[0] to [63]                 87.888 to 160.528      1.152 or 1.216
-west   M6     s_tile_tlast                            161.680
-west   M6     s_tile_tready                           162.832
-west   M6     s_tile_tvalid                           163.984
-east   M4     m_res_tdata[0] to [95]                  17.484 to 146.412      1.344 or 1.392
-east   M4     m_res_tlast                             147.756
-east   M4     m_res_tready                            149.100
-east   M4     m_res_tvalid                            150.444
+west   M6     s_tile_tdata[0] to [63]                 87.760 to 160.272      1.088 or 1.152
+west   M6     s_tile_tlast                            161.424
+west   M6     s_tile_tready                           162.576
+west   M6     s_tile_tvalid                           163.728
+east   M4     m_res_tdata[0] to [95]                  17.436 to 146.172      1.344 or 1.392
+east   M4     m_res_tlast                             147.516
+east   M4     m_res_tready                            148.860
+east   M4     m_res_tvalid                            150.204
 south  M5     s_axil_araddr[0] to [7]                 13.452 to 20.604       1.008 or 1.056
-south  M5     s_axil_arready                          21.660
+south  M5     s_axil_arready                          21.612
 south  M5     s_axil_arvalid                          22.668
-south  M5     s_axil_awaddr[0] to [7]                 23.676 to 30.876       1.008 or 1.056
+south  M5     s_axil_awaddr[0] to [7]                 23.676 to 30.828       1.008 or 1.056
 south  M5     s_axil_awready                          31.884
-south  M5     s_axil_awvalid                          32.940
-south  M5     s_axil_bready                           33.948
-south  M5     s_axil_bresp[0] to [1]                  34.956 to 36.012       1.056
-south  M5     s_axil_bvalid                           37.020
-south  M5     s_axil_rdata[0] to [31]                 38.028 to 69.804       1.008 or 1.056
-south  M5     s_axil_rready                           70.860
-south  M5     s_axil_rresp[0] to [1]                  71.868 to 72.876       1.008
-south  M5     s_axil_rvalid                           73.932
-south  M5     s_axil_wdata[0] to [31]                 74.940 to 106.716      1.008 or 1.056
-south  M5     s_axil_wready                           107.724
-south  M5     s_axil_wstrb[0] to [3]                  108.780 to 111.852     1.008 or 1.056
-south  M5     s_axil_wvalid                           112.860
-south  M5     irq                                     113.868
-south  M5     axil_clk                                114.924
-south  M5     axil_rst_n                              115.932
+south  M5     s_axil_awvalid                          32.892
+south  M5     s_axil_bready                           33.900
+south  M5     s_axil_bresp[0] to [1]                  34.956 to 35.964       1.008
+south  M5     s_axil_bvalid                           36.972
+south  M5     s_axil_rdata[0] to [31]                 38.028 to 69.756       1.008 or 1.056
+south  M5     s_axil_rready                           70.764
+south  M5     s_axil_rresp[0] to [1]                  71.820 to 72.828       1.008
+south  M5     s_axil_rvalid                           73.836
+south  M5     s_axil_wdata[0] to [31]                 74.892 to 106.620      1.008 or 1.056
+south  M5     s_axil_wready                           107.628
+south  M5     s_axil_wstrb[0] to [3]                  108.684 to 111.756     1.008 or 1.056
+south  M5     s_axil_wvalid                           112.764
+south  M5     irq                                     113.772
+south  M5     axil_clk                                114.828
+south  M5     axil_rst_n                              115.836
 north  M5     clk                                     14.412
-north  M5     rst_n                                   17.388
+north  M5     rst_n                                   17.340
 north  M5     scan_en                                 20.316
-north  M5     scan_in[0] to [15]                      23.292 to 67.644       2.928 or 2.976
-north  M5     scan_out[0] to [15]                     70.620 to 114.972      2.928 or 2.976
+north  M5     scan_in[0] to [15]                      23.292 to 67.596       2.928 or 2.976
+north  M5     scan_out[0] to [15]                     70.524 to 114.876      2.928 or 2.976
 =====  =====  ======================================  =====================  =========================
 
 Power
 ~~~~~
 
-The VDD and VSS pins are the M9 straps, 2.0 um wide and 0.531 to 167.409 um in y.
+The VDD and VSS pins are the M9 straps, 2.0 um wide and 0.531 to 167.139 um in y.
 
 =====  ============  =========================================  ================  ============
 Rail   M9 straps     Strap centres x (um)                       y (um)            Width (um)
 =====  ============  =========================================  ================  ============
-VSS    6, vertical   4.54 to 112.54, every 21.6                 0.531 to 167.409  2.0
-VDD    6, vertical   8.14 to 116.14, every 21.6                 0.531 to 167.409  2.0
+VSS    6, vertical   4.54 to 112.54, every 21.6                 0.531 to 167.139  2.0
+VDD    6, vertical   8.14 to 116.14, every 21.6                 0.531 to 167.139  2.0
 =====  ============  =========================================  ================  ============
 
 The bump arrays follow the block's rule: a pitch of 43.2 um, VDD bumps on every second VDD strap from the
@@ -531,71 +540,69 @@ VSS    9      26.14, 69.34, 112.54               43.74, 86.94, 130.14
 =====  =====  =================================  =================================
 
 An instance is placed in R0 with its origin 8.14 um west and 22.14 um south of a VDD bump. Two instances side by
-side are then at least 129.6 um apart origin to origin (0.216 um between them), and two stacked instances 172.8 um
-(4.86 um between them).
+side are then at least 129.6 um apart origin to origin (0.324 um between them), and two stacked instances 172.8 um
+(5.13 um between them).
 
 The drop inside the derivative is held to 3% of the supply on each rail from these feed points, as the block's. In
-run D2 the worst static drop was 2.06% on VSS (14.4 mV at TT) and 1.69% on VDD (11.8 mV), both at the clock buffer
-of a swath buffer at the top of the west channel (x 26.7 um). The power at the workload was 70.4 mW, 42.4 mW of it in
-the macros, with the same 14.0 mW added to the macros for the drop.
+run D3 the worst static drop was 1.79% (12.5 mV at TT). The power at the workload was 54.2 mW: 28.5 mW in the
+macros, 5.7 mW in the clock network, 9.2 mW in the registers and 10.7 mW in the logic, with the same 14.0 mW added to
+the macros for the drop. Release 1.1's derivative (run D2) took 70.4 mW.
 
 Timing views
 ~~~~~~~~~~~~
 
 The views are measured and checked as the block's are. The table gives the worst arc of each port group in the SS
-and FF late models of run D2 against the group's budget, in the same terms as the block's table.
+and FF late models of run D3 against the group's budget, in the same terms as the block's table.
 
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       277.2      229.8      152.8      354.2
-\                               hold    s_tile_tvalid (SS)  -26.8      18.8       -13.7      5.7
-                                        s_tile_tdata[28]
-                                        (FF)
-\                               output  s_tile_tready       178.8      328.2      86.2       420.8
-Result stream       400 of 889  setup   m_res_tready        432.1      29.9       258.2      203.8
-\                               hold    m_res_tready        -43.5      35.5       -25.9      17.9
-\                               output  m_res_tvalid        251.1      210.9      123.6      338.4
-Register interface  980 of      setup   s_axil_wvalid       260.0      511.0      156.0      615.0
-\                   1,778       hold    s_axil_rready (SS)  -13.3      5.3        -5.6       -2.4
-                                        s_axil_arvalid
-                                        (FF)
-\                               output  s_axil_rdata[30]    225.9      545.1      121.7      649.3
-                                        (SS),
-                                        s_axil_wready (FF)
-Core reset          490 of 889  setup   rst_n               165.6      206.4      92.5       279.5
-\                               hold    rst_n               -44.2      36.2       -24.4      16.4
+Tile stream         355 of 889  setup   s_tile_tvalid       329.3      177.7      193.3      313.7
+\                               hold    s_tile_tdata[10]    -51.5      43.5       -19.7      11.7
+                                        (SS), [31] (FF)
+\                               output  s_tile_tready       219.6      287.4      110.4      396.6
+Result stream       400 of 889  setup   m_res_tready        431.6      30.4       266.7      195.3
+\                               hold    m_res_tready        -62.5      54.5       -24.8      16.8
+\                               output  m_res_tvalid        237.0      225.0      119.5      342.5
+Register interface  980 of      setup   s_axil_arvalid      233.2      537.8      134.7      636.3
+\                   1,778               (SS), wvalid (FF)
+\                               hold    s_axil_wdata[10]    -42.0      34.0       -19.3      11.3
+                                        (SS), araddr[4] (FF)
+\                               output  s_axil_rdata[30]    208.8      562.2      106.3      664.7
+                                        (SS), irq (FF)
+Core reset          490 of 889  setup   rst_n               188.5      183.5      103.8      268.2
+\                               hold    rst_n               -54.6      46.6       -22.6      14.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The reference arrivals, measured as the models are written, are 303.8 and 262.2 ps for clk and 403.6 and 351.6 ps
-for axil_clk at SS, 191.2 and 166.8 ps for clk and 235.0 and 206.2 ps for axil_clk at FF, late and early. Without a
-driver the derivative misses hold at FF by 2.4 ps at s_axil_arvalid, and its models show this in their hold arcs.
-With the BUFx2_ASAP7_75t_L that its sign-off assumed on every input, the hold margin is at least 10.6 ps at FF
-(s_axil_wdata[7]). The result stream's setup margin at SS is 29.9 ps, against 54.1 ps in the block. The path from
-m_res_tready was not traced. Every arc of the late and early models at the three corners lies within 0.43 ps of the
-derivative's own timing (make check-views, run D2).
+The reference arrivals, measured as the models are written, are 255.3 and 218.4 ps for clk and 244.4 and 212.8 ps
+for axil_clk at SS, 181.4 and 154.8 ps for clk and 153.4 and 134.4 ps for axil_clk at FF, late and early. Every hold
+margin is positive with no driver at the pin, and make check-input-hold found at least +11.3 ps at FF
+(s_axil_araddr[4]) and +21.2 ps at SS without a driver. The result
+stream's setup margin at SS is 30.4 ps, against 59.7 ps in the block: the input m_res_tready feeds the skid's pop
+logic and the load enable of 98 port registers, and in the derivative the pin lies 59 um from that logic and the
+last buffer of the enable tree drives 32 loads (run D2's trace, in the record of R6 and D3). Every arc of the late
+and early models at the three corners lies within 0.44 ps of the derivative's own timing (make check-views, run D3).
 
 Clocks
 ~~~~~~
 
-The clock ports lie at x 14.412 um on the north edge (clk) and x 114.924 um on the south edge (axil_clk). The
-insertion delay is measured as the block's is, on the final database of run D2.
+The clock ports lie at x 14.412 um on the north edge (clk) and x 114.828 um on the south edge (axil_clk). The
+insertion delay is measured as the block's is, on the final database of run D3.
 
-=================  ==========  =============  =================  ===========
-Corner (run D2)    Clock       Mean arrival   Register arrivals  Registers
-=================  ==========  =============  =================  ===========
-SS, 0.63 V, 100 C  clk         335.1 ps       265.3 to 405.9 ps  5,679
-SS, 0.63 V, 100 C  axil_clk    383.8 ps       377.8 to 388.7 ps  162
-TT, 0.70 V, 25 C   clk         246.9 ps       194.1 to 305.7 ps  5,679
-TT, 0.70 V, 25 C   axil_clk    282.2 ps       277.1 to 286.1 ps  162
-FF, 0.77 V, 0 C    clk         198.3 ps       155.2 to 249.7 ps  5,679
-FF, 0.77 V, 0 C    axil_clk    223.8 ps       218.8 to 227.1 ps  162
-=================  ==========  =============  =================  ===========
+=================  ==========  =============  =================  ===========  ===========
+Corner (run D3)    Clock       Mean arrival   Register arrivals  Skew         Registers
+=================  ==========  =============  =================  ===========  ===========
+SS, 0.63 V, 100 C  clk         248.8 ps       204.3 to 301.8 ps  97.5 ps      5,679
+SS, 0.63 V, 100 C  axil_clk    234.8 ps       226.2 to 238.1 ps  11.9 ps      162
+TT, 0.70 V, 25 C   clk         200.2 ps       161.2 to 251.0 ps  89.8 ps      5,679
+TT, 0.70 V, 25 C   axil_clk    179.1 ps       172.3 to 181.6 ps  9.3 ps       162
+FF, 0.77 V, 0 C    clk         174.2 ps       137.2 to 225.5 ps  88.4 ps      5,679
+FF, 0.77 V, 0 C    axil_clk    147.0 ps       141.3 to 149.3 ps  7.9 ps       162
+=================  ==========  =============  =================  ===========  ===========
 
-The port registers lie within 31.3 ps of their clock's mean at SS, 22.5 ps at TT and 19.1 ps at FF, against 44.45
-ps. The registers at the crossings between the two clocks are 26.6 ps apart at SS and 11.5 ps at FF, against 30 ps,
-because axil_clk's tree was balanced to clk's estimated arrival at the tree stage, which lay about 50 ps above its
-routed arrival. The 15 ps limit between the two clock ports at the chip is the block's.
+The port registers lie within 32.4 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
+between the two clocks are 2.1 ps apart at SS and 16.0 ps at FF, against 30 ps, since axil_clk's tree is balanced
+at those registers. The 15 ps limit between the two clock ports at the chip is the block's.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -603,7 +610,8 @@ Slice placement
 The slice registers follow the block's scheme in 15 columns a lane, with L1 and L9 split into a sample column and a
 square column. Lane 0 starts at y 4.86 um and lane 1 at y 43.74 um, and the x is the same for both lanes. The
 columns are spaced evenly from 4 um east of the mask buffer's halo to a last column whose cells end 10 um inside the
-core's east edge.
+core's east edge. The x positions below are run D2's. Run D3's core is 0.108 um narrower and 0.27 um lower, so its
+sites differ slightly, and the table was not printed again for it.
 
 ======  ==============================================================  ==========  ==========
 Column  Registers, from the south                                       Per lane    x (um)
@@ -629,5 +637,5 @@ Test
 ~~~~
 
 The chains are stitched as in the block, with the same lengths: 379 flip-flops on chains 0 to 13, 373 on chain 14
-and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D2's final netlist passed
+and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D3's final netlist passed
 through all 16 chains.

@@ -251,24 +251,25 @@ The tree buffers are SLVT. The axil_clk tree is far smaller, and BUFx4f delay bu
 arrival up to clk's at SS. Without its own tree below each gate, the tree builder gave every gate an H-tree two to
 four buffers deep and padded the shallower branches with delay buffers (record K1).
 
-As built in run R4 (from the clock report on the extracted final database), the trees hold 1,147 buffers and
-inverters. A clk register sits 6 to 15 cells below its port, counting buffers and clock gates, and an axil_clk
-register 18.
+As built in run R6 (from the clock report on the extracted final database), the trees hold 627 buffers and
+inverters and 80 clock gates. A clk register sits 5 to 8 cells below its port, counting buffers and clock gates, and
+an axil_clk register 13.
 
 ======  =========  ==============  ================  =========
 Corner  Clock      Mean arrival    Range             Skew
 ======  =========  ==============  ================  =========
-SS      clk        343.8 ps        297.8-401.9 ps    104.2 ps
-SS      axil_clk   370.1 ps        366.0-374.0 ps    8.0 ps
-TT      clk        260.4 ps        224.5-306.8 ps    82.2 ps
-TT      axil_clk   271.2 ps        268.3-274.2 ps    5.8 ps
-FF      clk        213.4 ps        183.3-252.9 ps    69.6 ps
-FF      axil_clk   214.0 ps        211.7-216.5 ps    4.7 ps
+SS      clk        246.8 ps        214.8-283.8 ps    68.9 ps
+SS      axil_clk   258.2 ps        250.2-261.8 ps    11.6 ps
+TT      clk        196.3 ps        169.7-227.8 ps    58.1 ps
+TT      axil_clk   194.7 ps        188.4-197.7 ps    9.2 ps
+FF      clk        169.2 ps        144.8-200.9 ps    56.1 ps
+FF      axil_clk   158.1 ps        152.9-160.9 ps    8.0 ps
 ======  =========  ==============  ================  =========
 
-The registers at the crossings between the clocks are 17.9 ps apart at SS and 5.4 ps at FF. The macro clock pins
-lead their input registers by 50 to 73 ps at FF. The port registers lie within 38.1 ps of the mean, against 5% of
-the period (44.45 ps), and the worst register clock pin reads 52.3 ps of slew at TT against 60 ps.
+The registers at the crossings between the clocks are 15.5 ps apart at SS and 8.7 ps at FF. The macro clock pins
+lead their input registers by 47 to 78 ps at FF. The port registers lie within 35.4 ps of the mean, against 5% of
+the period (44.45 ps), and the worst register clock pin reads 21.0 ps of slew against 60 ps. Release 1.0's trees
+(run R4) held 1,147 buffers and inverters with 343.8 ps of mean clk arrival at SS.
 
 Margins
 -------
@@ -375,7 +376,8 @@ Each rail is fed from a bump array of 43.2 um pitch, twice a rail's M9 strap pit
 one strap pair and half a pitch. Each bump's 16 um pad lands on its strap. That gives 16 VDD and 12 VSS bumps over
 the block, which sign-off takes as points every 2 um along the strap under each pad. In run R4 the worst static drop
 was 2.80% (19.6 mV of 0.7 V at TT, on VSS), at the clock buffers in the swath channel, where the nearest bump of the rail is
-about 17 um away and only the M5 and M6 straps pass between the macro columns.
+about 17 um away and only the M5 and M6 straps pass between the macro columns. With the macro clocks gated the
+workload draws 52.5 mW instead of 69.7 mW, and run R6's worst drop was 1.97% (13.8 mV).
 
 Compact derivative
 ------------------
@@ -432,30 +434,26 @@ M9            vertical     2.0           21.6, VDD and VSS  as M8, six straps a 
 
 The bump arrays follow the same rule as release 1.0's, which gives 12 VDD and 9 VSS bumps over the derivative.
 
-As built (run D2), utilization rises from 65.96% at the floorplan to 71.4% after routing, with 62,636 cells and
-8,008 um2 of them. The west channel holds 2,811 cells, 38.7% of its area over the height of its columns, 659 of them
-hold buffers, and the east channel 2,926 cells and 30 hold buffers. Of the routed 261,090 um of wire, 42,010 um lie
-on M5 to M7.
+As built (run D3), the die is 129.276 x 167.670 um (21,676 um2), since the macro clock gates changed the
+synthesized area that sizes the core, and utilization reaches 71.0% after routing, with 62,591 cells and 7,904 um2 of
+them. Run D2 (release 1.1) had 62,636 cells in a die of 129.384 x 167.940 um.
 
-The clk tree holds the block's three kinds of tap. Neither channel had a tree buffer near the rst_n port register
-with an arrival within 10 ps of the mean at SS, so its tap was left 50 ps early at the tree stage. A port ECO stage
-on the routed database, which only the derivative runs, gives such a port register a delay buffer on its clock pin
-and buffers every input that reaches logic without a buffer (scan_in[0] here), and routes again. The run record gives
-both.
+The clk trees are built as the block's. The ECO stage gives a port register that lies early a delay buffer on its
+clock pin and buffers every input that reaches logic without a buffer, in both outlines.
 
 ======  =========  ==============  ================  =========
 Corner  Clock      Mean arrival    Range             Skew
 ======  =========  ==============  ================  =========
-SS      clk        335.1 ps        265.3-405.9 ps    140.6 ps
-SS      axil_clk   383.8 ps        377.8-388.7 ps    10.8 ps
-TT      clk        246.9 ps        194.1-305.7 ps    111.6 ps
-TT      axil_clk   282.2 ps        277.1-286.1 ps    9.0 ps
-FF      clk        198.3 ps        155.2-249.7 ps    94.4 ps
-FF      axil_clk   223.8 ps        218.8-227.1 ps    8.3 ps
+SS      clk        248.8 ps        204.3-301.8 ps    97.5 ps
+SS      axil_clk   234.8 ps        226.2-238.1 ps    11.9 ps
+TT      clk        200.2 ps        161.2-251.0 ps    89.8 ps
+TT      axil_clk   179.1 ps        172.3-181.6 ps    9.3 ps
+FF      clk        174.2 ps        137.2-225.5 ps    88.4 ps
+FF      axil_clk   147.0 ps        141.3-149.3 ps    7.9 ps
 ======  =========  ==============  ================  =========
 
-The trees hold 1,189 buffers and inverters, and a clk register sits 5 to 10 cells below its port. The port registers
-lie within 31.3 ps of the mean at SS, 22.5 ps at TT and 19.1 ps at FF, against 44.45 ps, and the registers at the
-crossings between the clocks are 26.6 ps apart at SS and 11.5 ps at FF against 30 ps. The worst register clock pin
-reads 58.3 ps of slew at TT against 60 ps. The static drop was 2.06% on VSS and 1.69% on VDD, 0.94 points under the
-3% limit, at the clock buffers at the top of the west channel.
+The trees hold 645 buffers and inverters and 80 clock gates in run D3, and a clk register sits 5 to 8 cells below
+its port. The port registers lie within 32.4 ps of the mean at SS against 44.45 ps, and the registers at the
+crossings between the clocks are 2.1 ps apart at SS and 16.0 ps at FF against 30 ps. The worst register clock pin
+reads 26.9 ps of slew against 60 ps. The static drop was 1.79% (12.5 mV) at a workload power of 54.2 mW. Run D2's
+trees held 1,189 buffers and inverters with 335.1 ps of mean clk arrival at SS.

@@ -178,6 +178,33 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - not run
      - 62,168, 7,875
+   * - R6 first pass
+     - 8e9b76c
+     - both outlines, release 1.2 candidate, clean checkout, whole sign-off
+     - +26.7 block, +16.1 compact (SS)
+     - 0
+     - +8.0 block, +6.7 compact (FF)
+     - 0
+     - 0
+     - 60,150, 7,715 block; 62,463, 7,896 compact
+   * - R6
+     - 83bef9a
+     - block, release 1.2, GDS from one clean checkout with D3, whole sign-off
+     - +28.8 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 60,116, 7,713
+   * - D3
+     - 83bef9a
+     - compact derivative, release 1.2, GDS from one clean checkout with R6, whole sign-off
+     - +15.7 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 62,591, 7,904
 
 Records
 -------
@@ -194,3 +221,4 @@ Records
 - `R5 release 1.0 outline in release 1.1 <r5_release_rebuild.rst>`_
 - `A1 power and clock trees of R4 and D2 <a1_power_analysis.rst>`_
 - `K1 to K8 clock tree trials <k1_clock_tree_trials.rst>`_
+- `R6 and D3 release 1.2 <r6_release_1_2.rst>`_

@@ -6,118 +6,151 @@ over two or three passes, and sends the mean, variance, die count and mask of ea
 on a 96-bit AXI4-Stream. It is one hard macro in ASAP7 at 1.125 GHz (889 ps), with two statistics lanes, eight
 fakeram_256x64 swath buffers and one fakeram7_64x256 mask buffer. The chip carries sixteen instances.
 
-The same RTL is built in two outlines. The block keeps release 1.0's outline of 140.40 x 182.25 um. The compact
-derivative fits 129.384 x 167.940 um, 15.1% less die area, with the swath buffers two by two.
+The same RTL is built in two outlines. The block's outline is 140.346 x 182.25 um, one site narrower than release 1.0's since
+the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.276 x
+167.670 um, 15.3% less die area, with the swath buffers two by two.
 
-| Release 1.0 outline, run R5 | Compact derivative, run D2 |
+| Block outline, run R6 | Compact derivative, run D3 |
 |---|---|
 | ![routed layout](runs/routed.png) | ![routed layout of the compact derivative](runs/compact_routed.png) |
 
-The pictures are the routed designs: on the left the swath-buffer columns on the west with the channel between them,
-the mask buffer against the second column and the two lanes east of it. On the right the swath buffers stand two by two
-at the north-west with a channel each for four dies, the mask buffer at the west and both lanes under the swath
-buffers. The placed pictures are runs/placed.png and runs/compact_placed.png.
+The pictures are the routed designs of release 1.2: on the left the swath-buffer columns on the west with the
+channel between them, the mask buffer against the second column and the two lanes east of it. On the right the swath
+buffers stand two by two at the north-west with a channel each for four dies, the mask buffer at the west and both
+lanes under the swath buffers. The placed pictures are runs/placed.png and runs/compact_placed.png.
+
+## Releases
+
+| Release | Commit | Build | Digest of the final DEF (SHA-256) |
+|---|---|---|---|
+| 1.0 | e1cefc4 | `make signoff` | block 74cbca044614b4e425508b84454cf01e423318b4092929c8ad1422c31c895486 |
+| 1.1 | 463d96c | `make signoff` and `make signoff VARIANT=compact` | block as 1.0; compact a347e7f286eb6797dfe61a3e271bfd582844d1db423ce470892f8d2e3903d77b |
+| 1.2 | 83bef9a | `make signoff` and `make signoff VARIANT=compact` | block 43c361e39d15837f8afa948ea8e376b69b4710f077ffd0f4175afd034b3f2d1c; compact d6f27c49864759414e09baf210a3a0cc173c332b68f811b0f73a833ea83c7837 |
+
+Each release builds from a checkout of its commit. A digest is that of the DEF written afresh from the final
+database, as `make check-layout` writes it. The commits after a release add its records, pictures and documents,
+and for 1.2 the recorded figures (runs/signoff.csv) and the final and tree-stage digests.
 
 ## Status
 
-Release 1.1 builds the same RTL in two outlines with one flow, and both are signed off. Its flow, checks and
-configurations are those of commit 463d96c, and the commits after it add the compact derivative's recorded figures
-(runs/signoff.csv), the run records, the pictures and the documents.
+Release 1.2 gates the macro clocks with their chip enables, builds new clock trees, and times hold at every data
+input without a driver. Its figures come from one clean checkout of commit 83bef9a, in which `make signoff` and `make
+signoff VARIANT=compact` ran side by side, bringing nothing forward in place ([record](runs/r6_release_1_2.rst)).
 
-- The block at release 1.0's outline (run R5, [record](runs/r5_release_rebuild.rst)): `make signoff` gave SIGNOFF
-  PASS with 29 checks passed and five not applicable, and every own check passed. Its layout is release 1.0's to the
-  byte: the DEFs of its placed, detail-placed and final databases equal run R4's, and `make check-layout` holds them
-  to those digests in CI and in `make signoff`. Every figure equals R4's. The release run
-  (`signoff run signoff/kohuhu_ref.toml --release`) on that build gave SIGNOFF PASS.
-- The compact derivative (run D2, [record](runs/d2_compact_signoff.rst)): a die of 21,729 um2 against the goal of
-  22,500 um2, 15.1% under release 1.0. `make signoff VARIANT=compact` passed every own check and every sign-off
-  check but the record, which needs the derivative's figures recorded first. After `--record` wrote them to
-  runs/signoff.csv, the release run (`signoff run signoff/kohuhu_ref-compact.toml --release`) on that build gave
-  SIGNOFF PASS with 29 checks passed. The [trials](runs/c1_compact_trials.rst) give the floorplans that were judged
-  and why this one won.
-- The hand-off timing models of both now agree with the block. Release 1.0's were written without the block's OCV
-  derates and read 10 to 32 ps more favourably than the block. The models are now measured on the routed block with
-  its derates, one corner a session, as a late and an early model for each corner, and `make check-views` compares
-  every arc with the block's own timing at each corner (within 0.43 ps in both runs, against a tolerance of 1 ps).
+- Sign-off passed every check in both outlines but the record, which compares with release 1.0's and 1.1's figures.
+  The `--record` runs on those builds wrote release 1.2's figures to runs/signoff.csv, and the `--release` runs
+  then gave the verdicts in the record.
+- Power at the workload fell by 24.7% (block, 52.5 mW) and 23.1% (compact, 54.2 mW), against the goals of 5%, and the
+  clock network's by 38.1% and 30.9%. Most of the saving is the macro clock pins, which drew their full energy at
+  every edge while the swath buffers are enabled 54% of cycles and the mask buffer 5%
+  ([analysis](runs/a1_power_analysis.rst)).
+- clk insertion at SS fell from 343.8 to 246.8 ps (block) and from 335.1 to 248.8 ps (compact), against 275 ps, with
+  every gated register two buffers below its gate ([trials](runs/k1_clock_tree_trials.rst)).
+- Hold at every input is met at FF and SS with no driver, so the integration notes put no condition on the chip's
+  driver for hold.
+- The tree stage repeats exactly: in the first clean build (commit 8e9b76c) its DEF equalled trial K8's, built from
+  the same placed database, in both outlines.
 
-Both runs were made in fresh clones and brought to the release commit in place: R5 started at f7a9e16 and D2 at
-f0ad81d, both were pulled to b7da62a while they routed, and both were run again at 463d96c, where the content stamps
-reran only the stages whose inputs had changed (R5's finishing and views, D2's new port ECO and everything after it).
-No single `make signoff` of commit 463d96c from a clean checkout was run.
+Open, in signoff/pending:
 
-Open, and not hidden by the pending list, which is empty:
+- Hold at FF is +7.5 ps in the block and +7.6 ps in the derivative, against +7.9 ps and +8.9 ps in the releases
+  before. Hold is met, but release 1.2 was to be no worse. A few endpoints were left under the ECO's 10 ps margin,
+  and no hold ECO was tried yet.
 
-- Without a driver, the register interface misses hold at FF by 4.8 ps in the block (s_axil_bready) and 2.4 ps in
-  the derivative (s_axil_arvalid). The models say so in their hold arcs, and the integration notes state the
-  BUFx2_ASAP7_75t_L that sign-off assumed. The derivative does not carry that delay itself.
-- The arcs are timed with a 0 ps edge at the clock ports. The integration notes list what a slower edge adds, for the
-  chip to apply.
-- The derivative's margins that remain small: clock-pin slew at TT (58.3 ps against 60 ps), the trees' offset at
-  the crossing registers (26.6 ps against 30 ps) and the result stream's setup arc at SS (29.9 ps of margin).
-- An outline smaller than the derivative's 66% utilization was not tried.
+Also open, and not in the pending list:
 
-### Release 1.0 outline (run R5)
+- The release run's layout step failed on the tree stage in both outlines, because the committed digests were trial
+  K8's, taken before the last two changes to the tree stage. The digests were then recorded from this build, and
+  `make check-layout` passes on it.
+- A few leaf buffers see a slow edge at their input (at worst 217 ps in D3 and 116 ps in R6), behind a gate's driver
+  far from its leaves. Register clock pins stay under 27 ps.
+- The clock-edge figures in the integration notes' limits of the timing model are release 1.0's and were not
+  measured again on release 1.2's trees.
+- The macro savings rest on the fakeram views, which charge a clock pin whatever its chip enable does.
 
-| Target (the specification's) | Limit | Measured | Run |
+### Block outline (run R6)
+
+| Target (the specification's, and release 1.2's) | Limit | Measured | Run |
 |---|---|---|---|
-| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | R5, sign-off bench |
-| Pass latency | 24 cycles | 20 cycles, worst position | R5, scripts/pass_latency.sh |
-| Setup slack, SS, func and scan_shift | 0 | +10.8 ps func, +5,546 ps scan_shift | R5, sign-off slack |
-| Hold slack, SS and FF, both modes | 0 | +12.7 ps SS, +7.9 ps FF | R5, sign-off slack |
-| Clock-pin slew at TT | 60 ps | 52.3 ps | R5, sign-off clocks |
-| Port register skew | 44.45 ps | 38.1 ps at worst | R5, sign-off clocks |
-| Data slew, capacitance, fanout | Liberty's | within limits | R5, sign-off electrical |
-| Outline (die area goal 25,588 um2) | about 1.3:1 | 140.40 x 182.25 um die (25,588 um2), 139.32 x 181.17 um core, 55.99% at the floorplan | R5, sign-off goals |
-| Placed cells (planned) | about 50,000 | 61,818 routed, 7,942 um2, taps and fill apart (55,555 at synthesis) | R5, sign-off placement |
-| SLVT share | 35% | 0.64% | R5, scripts/check_vt.tcl |
-| Static IR drop at the chip's bumps | 3% | 2.80% (19.6 mV), VSS in the swath channel (estimate) | R5, sign-off ir |
-| Power, workload | none | 69.7 mW, 42.4 mW of it in the macros (estimate) | R5, sign-off power |
-| DRC, LVS, routing | clean | clean | R5, sign-off drc, lvs, routing |
-| Slice registers displaced | 0 | 0 of 2,192 after routing and after the ECO | R5, scripts/check_slices.tcl |
-| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | R5, scripts/scan_shift.sh |
-| Trees' offset at crossing registers | 30 ps | 17.9 ps SS, 5.4 ps FF | R5, scripts/check_clocks.tcl |
-| Hand-off models against the block | 1 ps | within 0.36 ps at every arc and corner | R5, make check-views |
-| Released layout | unchanged | same DEF digests as R4 at placement and after routing | R5, make check-layout |
-| Bench coverage | 90% lines, branches | 100%, 100% | R5, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R5, sign-off mutants |
+| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | R6, sign-off bench |
+| Pass latency | 24 cycles | 20 cycles, worst position | R6, scripts/pass_latency.sh |
+| Setup slack, SS, func and scan_shift | 0, and release 1.0's +10.8 ps | +28.8 ps func, +5,542 ps scan_shift | R6, sign-off slack |
+| Hold slack, SS and FF, both modes | 0, and release 1.0's +7.9 ps at FF | +22.0 ps SS, +7.5 ps FF (open) | R6, sign-off slack |
+| Hold at every input, FF and SS, BUFx2 and no driver | 0 | +10.3 ps FF and +22.6 ps SS with no driver, +12.6 and +23.1 ps behind BUFx2 | R6, make check-input-hold |
+| clk insertion at SS | 275 ps | 246.8 ps (TT 196.3, FF 169.2) | R6, sign-off clocks |
+| Clock skew | reported | 68.9 ps SS | R6, sign-off clocks |
+| Clock-pin slew at TT | 60 ps, 10% margin | 21.0 ps | R6, sign-off clocks |
+| Port register skew | 44.45 ps, 10% margin | 35.4 ps at worst | R6, sign-off clocks |
+| Trees' offset at crossing registers | 30 ps, 10% margin | 15.5 ps SS, 8.7 ps FF | R6, scripts/check_clocks.tcl |
+| Power, workload (goal) | 66.1 mW | 52.5 mW, 28.5 mW of it in the macros (estimate) | R6, sign-off power |
+| Clock network power | 5.55 mW (30% under 7.92) | 4.90 mW | R6, sign-off power |
+| Static IR drop at the chip's bumps | 3%, and release 1.0's 2.80% | 1.97% (13.8 mV) (estimate) | R6, sign-off ir |
+| Data slew, capacitance, fanout | Liberty's | within limits | R6, sign-off electrical |
+| Outline | about 1.3:1 | 140.346 x 182.25 um die (25,578 um2) | R6, sign-off goals |
+| Placed cells (planned) | about 50,000 | 60,116 routed, 7,713 um2, taps and fill apart | R6, sign-off placement |
+| Vt mix | SLVT 35%, LVT and SLVT only | 1.48% SLVT (891 cells), the rest LVT | R6, scripts/check_vt.tcl |
+| DRC, LVS, routing | clean | clean | R6, sign-off drc, lvs, routing |
+| Slice registers displaced | 0 | 0 of 2,192 after routing and after the ECO | R6, scripts/check_slices.tcl |
+| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | R6, scripts/scan_shift.sh |
+| Hand-off models against the block | 1 ps | within 0.30 ps at every arc and corner | R6, make check-views |
+| Bench coverage | 90% lines, branches | 100%, 100% | R6, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | R6, sign-off mutants |
 
-### Compact derivative (run D2)
+### Compact derivative (run D3)
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's, and release 1.2's) | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (the derivative's goal) | 22,500 um2, 1.25 to 1.35:1 | 21,729 um2: die 129.384 x 167.940 um, core 128.304 x 166.860 um, 66% at the floorplan | D2, sign-off goals |
-| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | D2, sign-off bench |
-| Pass latency | 24 cycles | 20 cycles, worst position | D2, scripts/pass_latency.sh |
-| Setup slack, SS, func and scan_shift | 0 | +8.6 ps func, +5,531 ps scan_shift | D2, sign-off slack |
-| Hold slack, SS and FF, both modes | 0 | +17.7 ps SS, +8.9 ps FF | D2, sign-off slack |
-| Clock-pin slew at TT | 60 ps | 58.3 ps | D2, sign-off clocks |
-| Port register skew | 44.45 ps | 31.3 ps at worst | D2, sign-off clocks |
-| Data slew, capacitance, fanout | Liberty's | within limits | D2, sign-off electrical |
-| Placed cells (planned) | about 50,000 | 62,636 routed, 8,008 um2, 71.4% utilization after routing | D2, sign-off placement |
-| SLVT share | 35% | 0.70% | D2, scripts/check_vt.tcl |
-| Static IR drop at the chip's bumps | 3% | 2.06% (14.4 mV) VSS, 1.69% VDD, at the top of the west channel (estimate) | D2, sign-off ir |
-| Power, workload | none | 70.4 mW, 42.4 mW of it in the macros (estimate) | D2, sign-off power |
-| DRC, LVS, routing | clean | clean | D2, sign-off drc, lvs, routing |
-| Slice registers displaced | 0 | 0 of 2,192 after routing and after the ECOs | D2, scripts/check_slices.tcl |
-| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | D2, scripts/scan_shift.sh |
-| Trees' offset at crossing registers | 30 ps | 26.6 ps SS, 11.5 ps FF | D2, scripts/check_clocks.tcl |
-| Hand-off models against the block | 1 ps | within 0.43 ps at every arc and corner | D2, make check-views |
-| Bench coverage | 90% lines, branches | 100%, 100% | D2, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | D2, sign-off mutants |
+| Die area (the derivative's goal) | 22,500 um2 | 21,676 um2: die 129.276 x 167.670 um | D3, sign-off goals |
+| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | D3, sign-off bench |
+| Pass latency | 24 cycles | 20 cycles, worst position | D3, scripts/pass_latency.sh |
+| Setup slack, SS, func and scan_shift | 0, and release 1.1's +8.6 ps | +15.7 ps func, +5,534 ps scan_shift | D3, sign-off slack |
+| Hold slack, SS and FF, both modes | 0, and release 1.1's +8.9 ps at FF | +22.3 ps SS, +7.6 ps FF (open) | D3, sign-off slack |
+| Hold at every input, FF and SS, BUFx2 and no driver | 0 | +11.3 ps FF and +21.2 ps SS with no driver, +12.9 and +37.4 ps behind BUFx2 | D3, make check-input-hold |
+| clk insertion at SS | 275 ps | 248.8 ps (TT 200.2, FF 174.2) | D3, sign-off clocks |
+| Clock skew | reported | 97.5 ps SS | D3, sign-off clocks |
+| Clock-pin slew at TT | 60 ps, 10% margin | 26.9 ps | D3, sign-off clocks |
+| Port register skew | 44.45 ps, 10% margin | 32.4 ps at worst | D3, sign-off clocks |
+| Trees' offset at crossing registers | 30 ps, 10% margin | 2.1 ps SS, 16.0 ps FF | D3, scripts/check_clocks.tcl |
+| Power, workload (goal) | 66.9 mW | 54.2 mW, 28.5 mW of it in the macros (estimate) | D3, sign-off power |
+| Clock network power | 5.81 mW (30% under 8.30) | 5.74 mW | D3, sign-off power |
+| Static IR drop at the chip's bumps | 3%, and release 1.1's 2.06% | 1.79% (12.5 mV) (estimate) | D3, sign-off ir |
+| Data slew, capacitance, fanout | Liberty's | within limits | D3, sign-off electrical |
+| Placed cells (planned) | about 50,000 | 62,591 routed, 7,904 um2, 71.0% utilization after routing | D3, sign-off placement |
+| Vt mix | SLVT 35%, LVT and SLVT only | 1.65% SLVT (1,034 cells), the rest LVT | D3, scripts/check_vt.tcl |
+| DRC, LVS, routing | clean | clean | D3, sign-off drc, lvs, routing |
+| Slice registers displaced | 0 | 0 of 2,192 after routing and after the ECO | D3, scripts/check_slices.tcl |
+| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | D3, scripts/scan_shift.sh |
+| Hand-off models against the block | 1 ps | within 0.44 ps at every arc and corner | D3, make check-views |
+| Bench coverage | 90% lines, branches | 100%, 100% | D3, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | D3, sign-off mutants |
+
+### Power
+
+Sign-off's power at the workload (TT), in mW, by its groups, from scripts/power_report.tcl on each run's sign-off
+folder.
+
+| Group | Release 1.0 (R4) | 1.2 block (R6) | Release 1.1 compact (D2) | 1.2 compact (D3) |
+|---|---|---|---|---|
+| Macros, with the specification's 14.0 mW | 42.43 | 28.48 | 42.45 | 28.49 |
+| Clock network | 7.92 | 4.90 | 8.30 | 5.74 |
+| Registers | 9.21 | 9.21 | 9.21 | 9.21 |
+| Combinational | 10.09 | 9.89 | 10.46 | 10.75 |
+| Total | 69.65 | 52.48 | 70.42 | 54.18 |
+| Leakage, within the groups | 1.24 | 1.25 | 1.24 | 1.25 |
 
 Figures that rest on the fakeram views (macro timing, power, IR drop) are estimates, since those views are typical
 only. The IR drop is fed at the points where the chip's bump array lands on the block's M9 straps, as the
-integration notes state. The four surviving mutants change nothing at a port or a named register, and the test plan
-says why. Every run that decided something is in the [run table](runs/runs.rst).
+integration notes state. The surviving mutants change nothing at a port or a named register, and the test plan says
+why. Every run that decided something is in the [run table](runs/runs.rst).
 
 ## Building, views and sign-off
 
 The flow stages are `make synth floorplan pdn scan slices global_place place cts global_route detail_route eco
 finish views`. Each writes a database under build/flow and reruns only when the content of one of its inputs
 changes. The flow runs at seven threads, pinned in the Makefile, so that runs repeat exactly. `VARIANT=compact`
-builds the compact derivative the same way into build/compact, from the settings in flow/variants/compact.tcl, with
-one more stage (`make ports`) between the ECO and finishing, which buffers bare inputs and delays early port
-registers on the routed database. The released block does not run it, so that its layout stays as released.
+builds the compact derivative the same way into build/compact, from the settings in flow/variants/compact.tcl. The
+ECO stage of both outlines repairs on the extracted routed database, buffers bare inputs, delays port registers that
+lie early, and routes again.
 
 `make views` builds, from the final routed database, the hand-off set in build/flow/views (or build/compact/views):
 the abstract LEF, a late and an early Liberty model at SS, TT and FF (each corner written in a session of its own),
@@ -127,15 +160,16 @@ block by over 1 ps.
 
 `make signoff` (or `make signoff VARIANT=compact`) builds every stage, runs the whole sign-off under
 signoff/kohuhu_ref.toml (or signoff/kohuhu_ref-compact.toml) and the project's own checks (scan shift, four-state
-simulation, slice placement, pass latency, SLVT share, floorplan, clock trees, feed points and the hand-off views),
-in about two hours. For the block it also runs `make check-layout`, which holds the DEFs of the placed, detail-placed
-and final databases to the digests of release 1.0 in flow/release_layout.sha256, so that a change to the shared
-flow cannot move the released layout unnoticed.
+simulation, slice placement, pass latency, Vt mix, floorplan, clock trees, feed points, the hand-off views, hold at
+every input behind the stated BUFx2 and behind no driver, the layout digests and the power breakdown), in about 90
+minutes. Both can run at once from one checkout. `make check-layout` holds the DEFs of an outline's placed,
+detail-placed, tree-stage and final databases to the digests of its release build in flow/release_layout.sha256 or
+flow/release_layout_compact.sha256, so that a change to the shared flow cannot move a released layout unnoticed.
+scripts/power_report.tcl splits a sign-off run's power by sign-off's groups, by kind of cell and by unit.
 
 The test command is `make ci`: the model checks, sign-off's function checks (lock, design, bench, coverage, mutants),
 the pass-latency measurement, the four-state simulation, and for both outlines the flow through global placement with
-its floorplan and slice checks and sign-off's early run. For the block it also compares the global placement with the
-released digest.
+its released digest, its floorplan and slice checks and sign-off's early run.
 
 ## Layout of the repository
 
@@ -155,5 +189,5 @@ released digest.
 ## Tools
 
 The `signoff` command is the project's sign-off, and only SIGNOFF PASS is signed off. The flow and checks also need
-OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, GCC, GNU make, jq and Python 3, and the ASAP7
-platform of OpenROAD-flow-scripts in $FLOW_HOME/platforms/asap7.
+OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, GCC, GNU make, jq, Python 3 and tclsh with
+tcllib, and the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME/platforms/asap7.
