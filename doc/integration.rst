@@ -204,16 +204,16 @@ Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
-of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R4's
-database the late arrival at the registers moved as follows. Release 1.2 puts a BUFx12 at each clock pin, which takes
-the edge of the pin, and these figures were not measured again on its trees.
+of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R6's
+database, timed without the port drivers as the models are, the mean arrival at the registers (midway between early
+and late) moves as follows.
 
 ==============  ===========  ===========  ===========  ===========
 Clock edge      SS clk       SS axil_clk  FF clk       FF axil_clk
 ==============  ===========  ===========  ===========  ===========
-10 ps           2.4 ps       3.0 ps       2.0 ps       2.7 ps
-20 ps           5.0 ps       6.1 ps       3.8 ps       4.5 ps
-40 ps           9.3 ps       10.9 ps      6.1 ps       6.8 ps
+10 ps           2.3 ps       2.8 ps       1.8 ps       2.6 ps
+20 ps           4.7 ps       5.8 ps       3.7 ps       4.3 ps
+40 ps           9.3 ps       10.3 ps      6.3 ps       6.5 ps
 ==============  ===========  ===========  ===========  ===========
 
 The chip must add this to the late clock-to-output arcs and to the hold arcs for its clock transition at the

@@ -135,3 +135,13 @@ buffer, a BUFx2, drove 32 loads with a 189 ps edge, and 86 ps of wire and AO21 t
 register's setup time from 19 to 31 ps. The clock port's BUFx2 driver, unbuffered over D2's 139 um clock net, added
 about 10 ps. Release 1.2 buffers the clock pins, yet the arc's margin is 30.4 ps in D3 (59.7 ps in R6), so the enable tree
 and the wire to the pop logic still bound it.
+
+Not done
+--------
+
+- No hold ECO was tried for the two hold figures in signoff/pending.
+- The clock-edge figures of the integration notes were measured on R6's final database with sign-off's SS and FF
+  extraction by a scratch OpenROAD session (the model constraints, then set_input_transition of 0, 10, 20 and 40 ps on
+  the clock ports), which is not part of the repository. The compact outline's were not measured.
+- The fakeram path trace of the ports' worst paths and the slice column tables of the integration notes were not
+  repeated on release 1.2's databases.

@@ -64,8 +64,8 @@ Also open, and not in the pending list:
   `make check-layout` passes on it.
 - A few leaf buffers see a slow edge at their input (at worst 217 ps in D3 and 116 ps in R6), behind a gate's driver
   far from its leaves. Register clock pins stay under 27 ps.
-- The clock-edge figures in the integration notes' limits of the timing model are release 1.0's and were not
-  measured again on release 1.2's trees.
+- The arcs are timed with a 0 ps edge at the clock ports. The integration notes give what a slower edge adds (up to
+  10.3 ps at 40 ps, run R6), for the chip to apply.
 - The macro savings rest on the fakeram views, which charge a clock pin whatever its chip enable does.
 
 ### Block outline (run R6)
