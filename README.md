@@ -38,8 +38,10 @@ input without a driver. Its figures come from one clean checkout of commit 83bef
 signoff VARIANT=compact` ran side by side, bringing nothing forward in place ([record](runs/r6_release_1_2.rst)).
 
 - Sign-off passed every check in both outlines but the record, which compares with release 1.0's and 1.1's figures.
-  The `--record` runs on those builds wrote release 1.2's figures to runs/signoff.csv, and the `--release` runs
-  then gave the verdicts in the record.
+  The `--record` runs on those builds wrote release 1.2's figures to runs/signoff.csv, and the release runs
+  (`signoff run signoff/kohuhu_ref.toml --release` and the same for kohuhu_ref-compact.toml, with the pending list
+  of commit 83bef9a, which was empty) then gave SIGNOFF PASS with 29 checks passed in both outlines. With the two
+  hold items now in signoff/pending, a release run would report them as open.
 - Power at the workload fell by 24.7% (block, 52.5 mW) and 23.1% (compact, 54.2 mW), against the goals of 5%, and the
   clock network's by 38.1% and 30.9%. Most of the saving is the macro clock pins, which drew their full energy at
   every edge while the swath buffers are enabled 54% of cycles and the mask buffer 5%
