@@ -21,7 +21,7 @@ RTL := rtl/kohuhu_pkg.sv $(filter-out rtl/kohuhu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/kohuhu_ref.sdc
 LIBRARY := flow/settings.tcl flow/lib.tcl $(if $(VARIANT),flow/variants/$(VARIANT).tcl)
 
-.PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco finish views \
+.PHONY: ci signoff synth floorplan pdn scan slices global_place place cts global_route detail_route eco hold finish views \
   ci-flow check-floorplan check-slices check-vt check-clocks check-views clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -39,6 +39,12 @@ define stamp
 	@mkdir -p $(FLOW_BUILD)
 	@{ sha256sum $(filter-out FORCE,$^); echo "overrides: $(FLOW_OVERRIDES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A routing stage that stops on a pin without an access point (code 3) runs again, at most three times in all, with
+# the nets of the pins that it recorded unrouted too.
+define route_rounds
+{ $(1) || { [ $$? -eq 3 ] && $(1); } || { [ $$? -eq 3 ] && $(1); }; }
 endef
 
 # A stage's log and its run time in seconds.
@@ -92,6 +98,7 @@ cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
+hold: $(FLOW_BUILD)/10_hold.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/views/kohuhu_ref.lef
 
@@ -115,8 +122,14 @@ $(FLOW_BUILD)/10_eco.hash: flow/scripts/eco.tcl flow/scripts/eco_steps.tcl $(LIB
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.hash
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl)
 
+$(FLOW_BUILD)/10_hold.hash: flow/scripts/hold.tcl flow/scripts/eco_steps.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_eco.odb FORCE
+	$(stamp)
+$(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/10_hold.hash
+	@rm -f $(FLOW_BUILD)/10_hold.access
+	$(call run,$(call route_rounds,$(OPENROAD) flow/scripts/hold.tcl))
+
 # The finishing stage writes the database, DEF, netlist and GDS together; its log is 6_final.log.
-$(FLOW_BUILD)/11_finish.hash: flow/scripts/finish.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_eco.odb FORCE
+$(FLOW_BUILD)/11_finish.hash: flow/scripts/finish.tcl $(LIBRARY) $(BACKEND) $(SDC) $(FLOW_BUILD)/10_hold.odb FORCE
 	$(stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/11_finish.hash
 	$(call run,$(OPENROAD) flow/scripts/finish.tcl)

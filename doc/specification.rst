@@ -278,7 +278,9 @@ Setup is closed at SS with 27 ps of uncertainty and hold at FF with 8 ps, with 5
 the typical-only fakeram views. Paths between the clocks carry 15 ps more each way (42 and 23 ps) for the arrival
 difference of the two clock ports at integration. The flow repairs to 5 ps of setup and 10 ps of hold beyond that,
 since sign-off extracts the layout afresh, and hold inside a block reads a few picoseconds worse in the chip's flat
-timing than alone. Electrical repair works to 20% under the Liberty slew limit, 10% under the capacitance limit and
+timing than alone. The ECO stage routes every net again, which moved hold at FF by up to 2.5 ps, so a hold stage
+after it buffers each endpoint left under the 10 ps margin at FF in either mode and routes only the nets that its
+buffers touch. Electrical repair works to 20% under the Liberty slew limit, 10% under the capacitance limit and
 a fanout of 32, because placement estimates read a long net's slew several percent under its extracted value.
 
 Scan

@@ -67,10 +67,57 @@ proc annotate_routed_parasitics {name corners} {
   }
 }
 
+# On a routed database the router can stop on a pin without an access point (DRT-1231), on a net that no edit
+# touched. A second router run in the same session then left 28 violations that it could not clear, so the session
+# records the pin in NAME.access and stops with code 3, and the stage runs again from its input with that pin's net
+# unrouted too (access_nets).
+proc route_with_pin_access {name} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::build_dir/$name.drc.rpt -save_guide_updates -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {![llength $pins]} {
+    error $message
+  }
+  set file [open $::build_dir/$name.access a]
+  foreach {match pin} $pins {
+    puts $file $pin
+  }
+  close $file
+  puts "$name: [expr {[llength $pins] / 2}] pins without an access point, recorded in $name.access"
+  exit 3
+}
+
+# The nets of the pins that an earlier run of the stage recorded in NAME.access.
+proc access_nets {name} {
+  set path $::build_dir/$name.access
+  if {![file exists $path]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set file [open $path]
+  set nets {}
+  foreach pin [split [string trim [read $file]] \n] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$path: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "$name: $pin had no access point in an earlier run; [$net getName] is routed again"
+    lappend nets $net
+  }
+  close $file
+  return $nets
+}
+
 # Detailed routing from the guides, the violation count and antenna check, the database, then timing on the
 # extracted parasitics. Extraction drops the router's patches, so the database is written first.
 proc route_stage {name} {
-  detailed_route -output_drc $::build_dir/$name.drc.rpt -save_guide_updates -verbose 1
+  route_with_pin_access $name
   puts "$name: [drt::detailed_route_num_drvs] routing violations"
   check_antennas -report_file $::build_dir/$name.antenna.rpt
   save_stage $name

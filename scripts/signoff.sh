@@ -26,7 +26,9 @@ step scan_shift env BUILD_DIR=$build/checks/scan_shift scripts/scan_shift.sh $bu
 step four_state_rtl env BUILD_DIR=$build/checks/four_state_rtl scripts/four_state.sh
 step four_state_netlist env BUILD_DIR=$build/checks/four_state_netlist scripts/four_state.sh $build/6_final.v
 step slices_routed make check-slices VARIANT=$variant CHECK_STAGE=10_detail_route
-step slices_eco make check-slices VARIANT=$variant CHECK_STAGE=6_final
+step slices_eco make check-slices VARIANT=$variant CHECK_STAGE=10_eco
+step slices_hold make check-slices VARIANT=$variant CHECK_STAGE=10_hold
+step slices_final make check-slices VARIANT=$variant CHECK_STAGE=6_final
 step pass_latency env BUILD_DIR=$build/checks/pass_latency scripts/pass_latency.sh
 step vt make check-vt VARIANT=$variant CHECK_STAGE=6_final
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=6_final

@@ -41,6 +41,64 @@ proc route_again {name} {
   route_stage $name
 }
 
+# Only the nets of added or resized cells lose their wires, and the router routes them again beside the wiring that
+# stays, so that the other nets keep their parasitics.
+proc route_edits {name masters} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/$name.congestion.rpt
+  set count 0
+  foreach net [concat [edited_nets $masters] [access_nets $name]] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "$name: $count nets routed again"
+  route_stage $name
+}
+
+proc edited_nets {masters} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# HOLD ENDPOINTS
+# The endpoints under the hold margin, worst first, with their slack: at most count a path group, over the scenes
+# that args name. Path objects do not outlive another timing query or an edit, so the endpoints are read first.
+proc hold_endpoints {count args} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -slack_max $::hold_margin {*}$args] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $endpoints
+}
+
+# Each endpoint gets buffers on its own pin, one for every 10 ps that it misses the margin by, unless its setup slack
+# could not take them.
+proc buffer_hold_endpoints {endpoints} {
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    set setup_slack [get_property [get_pins $name] slack_max]
+    set count [expr {int(ceil((-$slack + $::hold_margin) / 10.0))}]
+    puts [format "%s: hold %.1f ps, setup %.1f ps, %d buffers" $name $slack $setup_slack $count]
+    if {$setup_slack < 20 * $count} continue
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $::hold_buffer -buffer_name hold_pin_buffer \
+        -net_name hold_pin_net
+    }
+  }
+}
+
 # PORT BUFFERS
 # Every input reaches logic through a buffer of its own. The scan inputs are stitched straight to their first flop,
 # which hold repair buffers in one floorplan and not in another.

@@ -1,7 +1,7 @@
 source flow/lib.tcl
 source flow/backend_settings.tcl
 
-open_routed_stage 10_eco
+open_routed_stage 10_hold
 
 # FILL
 # Every row is filled and the taps stay.

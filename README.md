@@ -148,11 +148,13 @@ why. Every run that decided something is in the [run table](runs/runs.rst).
 ## Building, views and sign-off
 
 The flow stages are `make synth floorplan pdn scan slices global_place place cts global_route detail_route eco
-finish views`. Each writes a database under build/flow and reruns only when the content of one of its inputs
+hold finish views`. Each writes a database under build/flow and reruns only when the content of one of its inputs
 changes. The flow runs at seven threads, pinned in the Makefile, so that runs repeat exactly. `VARIANT=compact`
 builds the compact derivative the same way into build/compact, from the settings in flow/variants/compact.tcl. The
 ECO stage of both outlines repairs on the extracted routed database, buffers bare inputs, delays port registers that
-lie early, and routes again.
+lie early, and routes every net again. The hold stage then buffers each endpoint left under the 10 ps hold margin at
+FF in either mode and routes only the nets that its buffers touch; where the router stops on a pin without an access
+point (DRT-1231), the stage runs again with that pin's net unrouted too.
 
 `make views` builds, from the final routed database, the hand-off set in build/flow/views (or build/compact/views):
 the abstract LEF, a late and an early Liberty model at SS, TT and FF (each corner written in a session of its own),
