@@ -1,7 +1,7 @@
 source flow/lib.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_cts"}]
-set work build/checks/clocks
+set work $build_dir/checks/clocks
 set offset_limit 30.0
 file mkdir $work
 
