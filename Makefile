@@ -189,6 +189,12 @@ check-vt:
 check-clocks:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_clocks.tcl
 
+# Figures of the integration notes that the timing models cannot carry: the clock edge at the ports, and whether any
+# port's worst path passes a fakeram macro.
+.PHONY: handoff-figures
+handoff-figures:
+	$(OPENROAD) scripts/handoff_figures.tcl
+
 # Hold from every input at FF and SS in both modes, behind the BUFx2 that the integration notes state and behind no
 # driver, on the final database and sign-off's extraction. Each case reads the SDC in a session of its own, and every case runs before the target fails.
 .PHONY: check-input-hold
