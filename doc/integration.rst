@@ -13,7 +13,7 @@ outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each 
 over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
 fits an outline of 129.276 x 167.670 um, and the last section describes it.
 
-Measured figures in these notes come from run R6, the build of release 1.2 (commit 83bef9a), and each stands in one
+Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), and each stands in one
 place with the run named. Figures of earlier runs say so.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
@@ -36,7 +36,7 @@ Pins
 Every signal pin is 0.2 um deep from the edge, 0.032 um wide on M6 and 0.024 um wide on M4 and M5. Positions are
 pin centres in block coordinates, y along the west and east edges and x along the south and north edges. A bus runs
 bit 0 first, from south to north or from west to east. The table is printed by scripts/pin_table.tcl from the final
-database of run R6.
+database of run R7.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -116,7 +116,7 @@ load is timed by the views but lies outside what the block's electrical checks c
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
 The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
-every corner, which is 44.45 ps for clk. In run R6 the worst port register lay 35.4 ps from the mean.
+every corner, which is 44.45 ps for clk. In run R7 the worst port register lay 35.4 ps from the mean.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -125,12 +125,12 @@ The hand-off SDCs stand alone and use plain numbers only. The block's own constr
 the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
 instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
 -min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF. The arrivals below are
-run R6's, and each SDC names its reference registers in its header.
+run R7's, and each SDC names its reference registers in its header.
 
 ========  ===========  ============  ===================================================
 Clock     SS late, ps  FF early, ps  Effect on the func port delays
 ========  ===========  ============  ===================================================
-clk       267.6        155.7         s_tile_* inputs -max 622.6, m_res_* outputs -max 132.4
+clk       267.9        156.8         s_tile_* inputs -max 622.9, m_res_* outputs -max 132.1
 axil_clk  275.4        148.2         s_axil_* inputs -max 1,255.4, outputs -max 704.6
 ========  ===========  ============  ===================================================
 
@@ -140,7 +140,7 @@ which the block meets with its own constraints. Each SDC states the reference ar
 delays can be shifted for another corner.
 
 Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints (the views
-stage does this and keeps an SDC only if it agrees). In run R6 the arrival at every input, the required time at
+stage does this and keeps an SDC only if it agrees). In run R7 the arrival at every input, the required time at
 every output, the worst slack at every port, the clocks and all other constraints agreed to within 0.001 ps.
 
 Timing views
@@ -162,8 +162,8 @@ The table gives the worst arc of each port group in the SS and FF late models ag
 the block. The inside time is counted from the same reference register as the budget. For setup it is the model's
 setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
 clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
-arrivals are measured as the model is written, without port drivers, and are 254.2 and 216.2 ps for clk and 268.6
-and 234.3 ps for axil_clk at SS, 175.9 and 150.6 ps for clk and 165.3 and 145.5 ps for axil_clk at FF (run R6, late
+arrivals are measured as the model is written, without port drivers, and are 254.5 and 216.9 ps for clk and 268.6
+and 234.3 ps for axil_clk at SS, 175.7 and 151.6 ps for clk and 165.3 and 145.5 ps for axil_clk at FF (run R7, late
 and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
@@ -172,48 +172,50 @@ outside is 0 ps and the margin is the negative inside time less the hold uncerta
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       356.6      150.4      206.2      300.8
-\                               hold    s_tile_tdata[5]     -51.9      43.9       -18.3      10.3
-\                               output  s_tile_tready       193.9      313.1      95.4       411.6
-Result stream       400 of 889  setup   m_res_tready        402.3      59.7       248.5      213.5
-\                               hold    m_res_tready        -37.5      29.5       -24.7      16.7
-\                               output  m_res_tvalid        223.5      238.5      119.4      342.6
-Register interface  980 of      setup   s_axil_arvalid      244.4      526.6      136.9      634.1
-\                   1,778       hold    s_axil_awaddr[5]    -43.6      35.6       -19.6      11.6
+Tile stream         355 of 889  setup   s_tile_tvalid       356.4      150.6      205.6      301.4
+\                               hold    s_tile_tdata[20]    -60.5      52.5       -20.6      12.6
+\                               output  s_tile_tready       194.1      312.9      96.0       411.0
+Result stream       400 of 889  setup   m_res_tready        402.1      59.9       247.9      214.1
+\                               hold    m_res_tready        -37.7      29.7       -25.3      17.3
+\                               output  m_res_tvalid        223.7      238.3      120.0      342.0
+Register interface  980 of      setup   s_axil_arvalid      244.3      526.7      136.9      634.1
+\                   1,778       hold    s_axil_wdata[11]    -44.9      36.9       -19.8      11.8
 \                               output  s_axil_wready       202.7      568.3      103.6      667.4
-Core reset          490 of 889  setup   rst_n               153.0      219.0      92.4       279.6
-\                               hold    rst_n               -30.6      22.6       -20.9      12.9
+Core reset          490 of 889  setup   rst_n               152.8      219.2      91.8       280.2
+\                               hold    rst_n               -30.7      22.7       -21.5      13.5
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table is run R6's, printed by make check-views. The TT model lies between the two, with its smallest margin of
-19.1 ps on the hold of rst_n. The scan ports are not in the table, because they are timed in scan shift and the
-models are written in functional mode only. Their arcs are in the models and are checked against the block like the
-others. The unread inputs and tied outputs have no arc.
+The table is run R7's, printed by make check-views; the tile stream's worst hold pin at FF is s_tile_tdata[45]. The
+TT model lies between the two, with its smallest margin of 18.7 ps on the hold of rst_n. The scan ports are not in
+the table, because they are timed in scan shift and the models are written in functional mode only. Their arcs are
+in the models and are checked against the block like the others. The unread inputs and tied outputs have no arc.
 
 Every hold margin is positive with no driver at the pin, so hold at the block's inputs needs nothing from the chip's
 driver or wire. The block's own check (make check-input-hold) times hold from every input at FF and SS in both modes
-behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +10.3 ps at FF
-(s_tile_tdata[5]) and +22.6 ps at SS without a driver in run R6. Release 1.0 needed the chip's driver for hold at
+behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +11.8 ps at FF
+(s_axil_wdata[11]) and +22.7 ps at SS without a driver in run R7. Release 1.0 needed the chip's driver for hold at
 s_axil_bready (-4.8 ps at FF without it).
 
-The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On run
-R4's database the worst setup and the worst hold paths of every port at SS and FF, with the sign-off constraints,
-passed through no fakeram macro. This trace was not repeated on release 1.2's databases.
+The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On the
+final databases of runs R7 and D4, the worst setup path at SS and the worst hold path at FF of each of the 219 timed
+data ports, with the sign-off constraints in the functional mode, passed through no fakeram macro (make
+handoff-figures).
 
 Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
-of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R6's
+of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R7's final
 database, timed without the port drivers as the models are, the mean arrival at the registers (midway between early
-and late) moves as follows.
+and late) moves as follows (make handoff-figures; the derivative's, run D4, differ by at most 0.2 ps, 9.1 and 6.1 ps
+for clk at 40 ps).
 
 ==============  ===========  ===========  ===========  ===========
 Clock edge      SS clk       SS axil_clk  FF clk       FF axil_clk
 ==============  ===========  ===========  ===========  ===========
-10 ps           2.3 ps       2.8 ps       1.8 ps       2.6 ps
-20 ps           4.7 ps       5.8 ps       3.7 ps       4.3 ps
-40 ps           9.3 ps       10.3 ps      6.3 ps       6.5 ps
+10 ps           2.3 ps       2.8 ps       1.8 ps       2.5 ps
+20 ps           4.7 ps       5.8 ps       3.6 ps       4.3 ps
+40 ps           9.3 ps       10.3 ps      6.3 ps       6.4 ps
 ==============  ===========  ===========  ===========  ===========
 
 The chip must add this to the late clock-to-output arcs and to the hold arcs for its clock transition at the
@@ -243,23 +245,23 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R6 with the SPEF of the finishing stage by the clock report
+measured on the final database of run R7 with the SPEF of the finishing stage by the clock report
 (scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
 midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree
 within 0.1 ps. Skew is the latest register less the earliest.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run R6)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run R7)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         246.8 ps       214.8 to 283.8 ps  68.9 ps      5,679
+SS, 0.63 V, 100 C  clk         247.3 ps       215.4 to 284.3 ps  68.9 ps      5,679
 SS, 0.63 V, 100 C  axil_clk    258.2 ps       250.2 to 261.8 ps  11.6 ps      162
-TT, 0.70 V, 25 C   clk         196.3 ps       169.7 to 227.8 ps  58.1 ps      5,679
+TT, 0.70 V, 25 C   clk         196.8 ps       170.1 to 228.3 ps  58.2 ps      5,679
 TT, 0.70 V, 25 C   axil_clk    194.7 ps       188.4 to 197.7 ps  9.2 ps       162
-FF, 0.77 V, 0 C    clk         169.2 ps       144.8 to 200.9 ps  56.1 ps      5,679
+FF, 0.77 V, 0 C    clk         169.6 ps       145.3 to 201.4 ps  56.1 ps      5,679
 FF, 0.77 V, 0 C    axil_clk    158.1 ps       152.9 to 160.9 ps  8.0 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The registers on paths between the two clocks lie 15.5 ps apart at SS and 8.7 ps at FF. Each macro's clock is gated
+The registers on paths between the two clocks lie 15.0 ps apart at SS and 9.1 ps at FF. Each macro's clock is gated
 by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is accessed.
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
@@ -342,10 +344,10 @@ origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um betw
 The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
 drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
 
-In run R6 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
+In run R7 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
 
 ===========================================  ===============  ===============
-Power at the workload, typical corner        Run R4 (1.0)     Run R6 (1.2)
+Power at the workload, typical corner        Run R4 (1.0)     Run R7 (1.2)
 ===========================================  ===============  ===============
 total                                        69.7 mW          52.5 mW
 in the nine macros                           42.4 mW          28.5 mW
@@ -465,7 +467,7 @@ Compact derivative
 
 The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
 cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
-straps and the timing views differ, and this section gives them. Its figures come from run D3, the derivative's
+straps and the timing views differ, and this section gives them. Its figures come from run D4, the derivative's
 build of release 1.2, except where a figure names run D2 of release 1.1.
 
 The outline is a rectangle of 129.276 x 167.670 um (21,676 um2) with the core 0.54 um inside each edge. The abstract
@@ -477,7 +479,7 @@ Pins
 
 Pins have the same layers, depths and widths as the block's, in the same order on the same edges. Only the tile
 stream's span differs: it lies beside the swath buffers, from 52% to 98% of the west edge's length. The table is
-printed by scripts/pin_table.tcl from the final database of run D3.
+printed by scripts/pin_table.tcl from the final database of run D4.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -544,15 +546,15 @@ side are then at least 129.6 um apart origin to origin (0.324 um between them), 
 (5.13 um between them).
 
 The drop inside the derivative is held to 3% of the supply on each rail from these feed points, as the block's. In
-run D3 the worst static drop was 1.79% (12.5 mV at TT). The power at the workload was 54.2 mW: 28.5 mW in the
-macros, 5.7 mW in the clock network, 9.2 mW in the registers and 10.7 mW in the logic, with the same 14.0 mW added to
+run D4 the worst static drop was 1.79% (12.5 mV at TT). The power at the workload was 54.2 mW: 28.5 mW in the
+macros, 5.7 mW in the clock network, 9.2 mW in the registers and 10.8 mW in the logic, with the same 14.0 mW added to
 the macros for the drop. Release 1.1's derivative (run D2) took 70.4 mW.
 
 Timing views
 ~~~~~~~~~~~~
 
 The views are measured and checked as the block's are. The table gives the worst arc of each port group in the SS
-and FF late models of run D3 against the group's budget, in the same terms as the block's table.
+and FF late models of run D4 against the group's budget, in the same terms as the block's table.
 
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
@@ -561,47 +563,47 @@ Tile stream         355 of 889  setup   s_tile_tvalid       329.3      177.7    
 \                               hold    s_tile_tdata[10]    -51.5      43.5       -19.7      11.7
                                         (SS), [31] (FF)
 \                               output  s_tile_tready       219.6      287.4      110.4      396.6
-Result stream       400 of 889  setup   m_res_tready        431.6      30.4       266.7      195.3
+Result stream       400 of 889  setup   m_res_tready        431.5      30.5       266.7      195.3
 \                               hold    m_res_tready        -62.5      54.5       -24.8      16.8
-\                               output  m_res_tvalid        237.0      225.0      119.5      342.5
+\                               output  m_res_tvalid        237.1      224.9      119.5      342.5
 Register interface  980 of      setup   s_axil_arvalid      233.2      537.8      134.7      636.3
 \                   1,778               (SS), wvalid (FF)
 \                               hold    s_axil_wdata[10]    -42.0      34.0       -19.3      11.3
                                         (SS), araddr[4] (FF)
-\                               output  s_axil_rdata[30]    208.8      562.2      106.3      664.7
+\                               output  s_axil_rdata[30]    208.7      562.3      106.4      664.6
                                         (SS), irq (FF)
-Core reset          490 of 889  setup   rst_n               188.5      183.5      103.8      268.2
+Core reset          490 of 889  setup   rst_n               188.4      183.6      103.8      268.2
 \                               hold    rst_n               -54.6      46.6       -22.6      14.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The reference arrivals, measured as the models are written, are 255.3 and 218.4 ps for clk and 244.4 and 212.8 ps
-for axil_clk at SS, 181.4 and 154.8 ps for clk and 153.4 and 134.4 ps for axil_clk at FF, late and early. Every hold
+The reference arrivals, measured as the models are written, are 255.4 and 218.4 ps for clk and 244.4 and 212.8 ps
+for axil_clk at SS, 181.4 and 154.9 ps for clk and 153.3 and 134.4 ps for axil_clk at FF, late and early. Every hold
 margin is positive with no driver at the pin, and make check-input-hold found at least +11.3 ps at FF
 (s_axil_araddr[4]) and +21.2 ps at SS without a driver. The result
-stream's setup margin at SS is 30.4 ps, against 59.7 ps in the block: the input m_res_tready feeds the skid's pop
+stream's setup margin at SS is 30.5 ps, against 59.9 ps in the block: the input m_res_tready feeds the skid's pop
 logic and the load enable of 98 port registers, and in the derivative the pin lies 59 um from that logic and the
 last buffer of the enable tree drives 32 loads (run D2's trace, in the record of R6 and D3). Every arc of the late
-and early models at the three corners lies within 0.44 ps of the derivative's own timing (make check-views, run D3).
+and early models at the three corners lies within 0.44 ps of the derivative's own timing (make check-views, run D4).
 
 Clocks
 ~~~~~~
 
 The clock ports lie at x 14.412 um on the north edge (clk) and x 114.828 um on the south edge (axil_clk). The
-insertion delay is measured as the block's is, on the final database of run D3.
+insertion delay is measured as the block's is, on the final database of run D4.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run D3)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run D4)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         248.8 ps       204.3 to 301.8 ps  97.5 ps      5,679
+SS, 0.63 V, 100 C  clk         248.8 ps       204.4 to 301.9 ps  97.5 ps      5,679
 SS, 0.63 V, 100 C  axil_clk    234.8 ps       226.2 to 238.1 ps  11.9 ps      162
-TT, 0.70 V, 25 C   clk         200.2 ps       161.2 to 251.0 ps  89.8 ps      5,679
-TT, 0.70 V, 25 C   axil_clk    179.1 ps       172.3 to 181.6 ps  9.3 ps       162
-FF, 0.77 V, 0 C    clk         174.2 ps       137.2 to 225.5 ps  88.4 ps      5,679
-FF, 0.77 V, 0 C    axil_clk    147.0 ps       141.3 to 149.3 ps  7.9 ps       162
+TT, 0.70 V, 25 C   clk         200.3 ps       161.3 to 251.0 ps  89.8 ps      5,679
+TT, 0.70 V, 25 C   axil_clk    179.0 ps       172.3 to 181.6 ps  9.3 ps       162
+FF, 0.77 V, 0 C    clk         174.2 ps       137.2 to 225.6 ps  88.4 ps      5,679
+FF, 0.77 V, 0 C    axil_clk    147.0 ps       141.3 to 149.2 ps  7.9 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
 The port registers lie within 32.4 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
-between the two clocks are 2.1 ps apart at SS and 16.0 ps at FF, against 30 ps, since axil_clk's tree is balanced
+between the two clocks are 2.1 ps apart at SS and 16.1 ps at FF, against 30 ps, since axil_clk's tree is balanced
 at those registers. The 15 ps limit between the two clock ports at the chip is the block's.
 
 Slice placement
@@ -610,8 +612,8 @@ Slice placement
 The slice registers follow the block's scheme in 15 columns a lane, with L1 and L9 split into a sample column and a
 square column. Lane 0 starts at y 4.86 um and lane 1 at y 43.74 um, and the x is the same for both lanes. The
 columns are spaced evenly from 4 um east of the mask buffer's halo to a last column whose cells end 10 um inside the
-core's east edge. The x positions below are run D2's. Run D3's core is 0.108 um narrower and 0.27 um lower, so its
-sites differ slightly, and the table was not printed again for it.
+core's east edge. The x positions below are run D2's. Run D4's core, like D3's, is 0.108 um narrower and
+0.27 um lower, so its sites differ slightly, and the table was not printed again for it.
 
 ======  ==============================================================  ==========  ==========
 Column  Registers, from the south                                       Per lane    x (um)
@@ -637,5 +639,5 @@ Test
 ~~~~
 
 The chains are stitched as in the block, with the same lengths: 379 flip-flops on chains 0 to 13, 373 on chain 14
-and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D3's final netlist passed
+and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D4's final netlist passed
 through all 16 chains.

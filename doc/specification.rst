@@ -251,23 +251,23 @@ The tree buffers are SLVT. The axil_clk tree is far smaller, and BUFx4f delay bu
 arrival up to clk's at SS. Without its own tree below each gate, the tree builder gave every gate an H-tree two to
 four buffers deep and padded the shallower branches with delay buffers (record K1).
 
-As built in run R6 (from the clock report on the extracted final database), the trees hold 627 buffers and
+As built in run R7 (from the clock report on the extracted final database), the trees hold 627 buffers and
 inverters and 80 clock gates. A clk register sits 5 to 8 cells below its port, counting buffers and clock gates, and
 an axil_clk register 13.
 
 ======  =========  ==============  ================  =========
 Corner  Clock      Mean arrival    Range             Skew
 ======  =========  ==============  ================  =========
-SS      clk        246.8 ps        214.8-283.8 ps    68.9 ps
+SS      clk        247.3 ps        215.4-284.3 ps    68.9 ps
 SS      axil_clk   258.2 ps        250.2-261.8 ps    11.6 ps
-TT      clk        196.3 ps        169.7-227.8 ps    58.1 ps
+TT      clk        196.8 ps        170.1-228.3 ps    58.2 ps
 TT      axil_clk   194.7 ps        188.4-197.7 ps    9.2 ps
-FF      clk        169.2 ps        144.8-200.9 ps    56.1 ps
+FF      clk        169.6 ps        145.3-201.4 ps    56.1 ps
 FF      axil_clk   158.1 ps        152.9-160.9 ps    8.0 ps
 ======  =========  ==============  ================  =========
 
-The registers at the crossings between the clocks are 15.5 ps apart at SS and 8.7 ps at FF. The macro clock pins
-lead their input registers by 47 to 78 ps at FF. The port registers lie within 35.4 ps of the mean, against 5% of
+The registers at the crossings between the clocks are 15.0 ps apart at SS and 9.1 ps at FF. The macro clock pins
+lead their input registers by 47 to 77 ps at FF. The port registers lie within 35.4 ps of the mean, against 5% of
 the period (44.45 ps), and the worst register clock pin reads 21.0 ps of slew against 60 ps. Release 1.0's trees
 (run R4) held 1,147 buffers and inverters with 343.8 ps of mean clk arrival at SS.
 
@@ -278,10 +278,11 @@ Setup is closed at SS with 27 ps of uncertainty and hold at FF with 8 ps, with 5
 the typical-only fakeram views. Paths between the clocks carry 15 ps more each way (42 and 23 ps) for the arrival
 difference of the two clock ports at integration. The flow repairs to 5 ps of setup and 10 ps of hold beyond that,
 since sign-off extracts the layout afresh, and hold inside a block reads a few picoseconds worse in the chip's flat
-timing than alone. The ECO stage routes every net again, which moved hold at FF by up to 2.5 ps, so a hold stage
-after it buffers each endpoint left under the 10 ps margin at FF in either mode and routes only the nets that its
-buffers touch. Electrical repair works to 20% under the Liberty slew limit, 10% under the capacitance limit and
-a fanout of 32, because placement estimates read a long net's slew several percent under its extracted value.
+timing than alone. The ECO stage routes every net again, which took endpoints repaired to the 10 ps margin down to
++7.5 ps at FF, so a hold stage after it buffers each endpoint left under the margin at FF in either mode and routes
+only the nets that its buffers touch. Electrical repair works to 20% under the Liberty slew limit, 10% under the
+capacitance limit and a fanout of 32, because placement estimates read a long net's slew several percent under its
+extracted value.
 
 Scan
 ----
@@ -379,7 +380,7 @@ one strap pair and half a pitch. Each bump's 16 um pad lands on its strap. That 
 the block, which sign-off takes as points every 2 um along the strap under each pad. In run R4 the worst static drop
 was 2.80% (19.6 mV of 0.7 V at TT, on VSS), at the clock buffers in the swath channel, where the nearest bump of the rail is
 about 17 um away and only the M5 and M6 straps pass between the macro columns. With the macro clocks gated the
-workload draws 52.5 mW instead of 69.7 mW, and run R6's worst drop was 1.97% (13.8 mV).
+workload draws 52.5 mW instead of 69.7 mW, and run R7's worst drop was 1.97% (13.8 mV).
 
 Compact derivative
 ------------------
@@ -436,8 +437,8 @@ M9            vertical     2.0           21.6, VDD and VSS  as M8, six straps a 
 
 The bump arrays follow the same rule as release 1.0's, which gives 12 VDD and 9 VSS bumps over the derivative.
 
-As built (run D3), the die is 129.276 x 167.670 um (21,676 um2), since the macro clock gates changed the
-synthesized area that sizes the core, and utilization reaches 71.0% after routing, with 62,591 cells and 7,904 um2 of
+As built (run D4), the die is 129.276 x 167.670 um (21,676 um2), since the macro clock gates changed the
+synthesized area that sizes the core, and utilization reaches 71.1% after routing, with 62,615 cells and 7,906 um2 of
 them. Run D2 (release 1.1) had 62,636 cells in a die of 129.384 x 167.940 um.
 
 The clk trees are built as the block's. The ECO stage gives a port register that lies early a delay buffer on its
@@ -446,16 +447,16 @@ clock pin and buffers every input that reaches logic without a buffer, in both o
 ======  =========  ==============  ================  =========
 Corner  Clock      Mean arrival    Range             Skew
 ======  =========  ==============  ================  =========
-SS      clk        248.8 ps        204.3-301.8 ps    97.5 ps
+SS      clk        248.8 ps        204.4-301.9 ps    97.5 ps
 SS      axil_clk   234.8 ps        226.2-238.1 ps    11.9 ps
-TT      clk        200.2 ps        161.2-251.0 ps    89.8 ps
-TT      axil_clk   179.1 ps        172.3-181.6 ps    9.3 ps
-FF      clk        174.2 ps        137.2-225.5 ps    88.4 ps
-FF      axil_clk   147.0 ps        141.3-149.3 ps    7.9 ps
+TT      clk        200.3 ps        161.3-251.0 ps    89.8 ps
+TT      axil_clk   179.0 ps        172.3-181.6 ps    9.3 ps
+FF      clk        174.2 ps        137.2-225.6 ps    88.4 ps
+FF      axil_clk   147.0 ps        141.3-149.2 ps    7.9 ps
 ======  =========  ==============  ================  =========
 
-The trees hold 645 buffers and inverters and 80 clock gates in run D3, and a clk register sits 5 to 8 cells below
+The trees hold 645 buffers and inverters and 80 clock gates in run D4, and a clk register sits 5 to 8 cells below
 its port. The port registers lie within 32.4 ps of the mean at SS against 44.45 ps, and the registers at the
-crossings between the clocks are 2.1 ps apart at SS and 16.0 ps at FF against 30 ps. The worst register clock pin
+crossings between the clocks are 2.1 ps apart at SS and 16.1 ps at FF against 30 ps. The worst register clock pin
 reads 26.9 ps of slew against 60 ps. The static drop was 1.79% (12.5 mV) at a workload power of 54.2 mW. Run D2's
 trees held 1,189 buffers and inverters with 335.1 ps of mean clk arrival at SS.

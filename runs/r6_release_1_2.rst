@@ -1,6 +1,9 @@
 R6 and D3, release 1.2 from one clean checkout
 ==============================================
 
+This is the record of release 1.2's first build. Its hold at FF fell short of releases 1.0 and 1.1, and release 1.2
+was built again with a hold stage at commit c215b54: see the record of H1, H2, R7 and D4.
+
 Runs R6 (block outline) and D3 (compact derivative) are ``make signoff`` and ``make signoff VARIANT=compact``
 started together from one fresh clone of commit 83bef9a with an empty build folder, at seven threads each. Nothing
 was brought forward in place. Release 1.2 gates the macro clocks (commit 6182cd1), builds the clock trees of record

@@ -205,6 +205,42 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 62,591, 7,904
+   * - H1
+     - d207818 on D3's ECO database
+     - compact, hold stage, routed
+     - +15.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 routing violations
+     - 62,589, 7,905
+   * - H1, H2
+     - d207818 on R6's ECO database
+     - block, hold stage, routed (H1 in one session: 28 routing violations; H2 in a fresh session)
+     - +28.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 routing violations (H2)
+     - 60,102, 7,713
+   * - R7
+     - c215b54
+     - block, release 1.2, GDS from one clean checkout with D4, whole sign-off
+     - +28.8 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 60,128, 7,714
+   * - D4
+     - c215b54
+     - compact derivative, release 1.2, GDS from one clean checkout with R7, whole sign-off
+     - +15.7 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 62,615, 7,906
 
 Records
 -------
@@ -221,4 +257,5 @@ Records
 - `R5 release 1.0 outline in release 1.1 <r5_release_rebuild.rst>`_
 - `A1 power and clock trees of R4 and D2 <a1_power_analysis.rst>`_
 - `K1 to K8 clock tree trials <k1_clock_tree_trials.rst>`_
-- `R6 and D3 release 1.2 <r6_release_1_2.rst>`_
+- `R6 and D3 release 1.2, first build <r6_release_1_2.rst>`_
+- `H1, H2, R7 and D4: the hold stage and release 1.2 <r7_release_1_2_hold.rst>`_
