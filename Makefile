@@ -183,11 +183,39 @@ check-floorplan:
 check-slices:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_slices.tcl
 
+# The slice columns of a stage's database as the integration notes' RST table.
+.PHONY: slice-table
+slice-table:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/slice_table.tcl
+
 check-vt:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_vt.tcl
 
 check-clocks:
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_clocks.tcl
+
+# The worst setup paths at SS in the functional mode, stage by stage, with the clock latency at both ends.
+.PHONY: trace-paths
+trace-paths:
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_SPEF) TRACE_COUNT=$(TRACE_COUNT) TRACE_PORTS='$(TRACE_PORTS)' \
+	  $(OPENROAD) scripts/trace_paths.tcl
+
+# The metal-only trial on a copy of the block's final database, judged by sign-off's frozen, routing and drc checks
+# in a folder of its own.
+.PHONY: metal-flip
+metal-flip: $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) flow/scripts/metal_flip.tcl 2>&1 | tee $(FLOW_BUILD)/metal_flip.log
+	signoff run signoff/kohuhu_ref-metal_flip.toml --only frozen,routing,drc --out build/signoff/metal_flip -j 8
+
+# A picture of the fixed cells alone, where the spare groups show.
+.PHONY: fixed-picture
+fixed-picture:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/fixed_picture.tcl
+
+# Spare cells by kind and group, their ties, and the 20 um coverage of every register and clock gate.
+.PHONY: check-spares
+check-spares:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_spares.tcl
 
 # Figures of the integration notes that the timing models cannot carry: the clock edge at the ports, and whether any
 # port's worst path passes a fakeram macro.

@@ -10,6 +10,7 @@
     "rtl/lane.sv",
     "rtl/result_unit.sv",
     "rtl/tile_sequencer.sv",
+    "rtl/version_tie.sv",
     "rtl/register_file.sv",
     "rtl/kohuhu_ref.sv"
   ],

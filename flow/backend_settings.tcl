@@ -7,7 +7,16 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_diameter 20
 set clock_gate_driver BUFx12_ASAP7_75t_SL
+set clock_driver_reach 45           ;# um, farthest leaf that a driver takes directly
+set clock_branch_side 40            ;# um, square from which one branch buffer takes its leaves
+set clock_branch_size 8             ;# leaves on one branch buffer
+set clock_branch_buffer BUFx6f_ASAP7_75t_SL
+set clock_branch_mode far           ;# far: only leaves beyond the reach, all: every leaf of such a tree
+if {![info exists clock_far_sink_branches]} {
+  set clock_far_sink_branches 1     ;# branches for the tree builder's sinks beyond the reach, 0 in a variant
+}
 set clock_gate_stand_in BUFx4f_ASAP7_75t_L
+set clock_stand_in_side 50          ;# um, square whose ungated registers share a stand-in
 set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 set clock_leaf_size 16              ;# registers on one leaf buffer
 set clock_leaf_side 20              ;# um, square from which one leaf takes its registers
@@ -37,6 +46,27 @@ set layer_map $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt [list $vt_first $vt_repair] {
   lindex [glob $platform_dir/gds/asap7sc7p5t_28_[string range $vt 0 end-2]_*.gds] 0
 }]
+
+# The GDS of a DEF: the platform's layer map with this run's LEFs, written beside the DEF. The cells keep their own
+# GDS, and the fakerams have none.
+proc write_gds {def gds} {
+  set technology [open $::layer_map]
+  set text [read $technology]
+  close $technology
+  set lef_entries [join [lmap lef [concat $::tech_lef $::cell_lefs $::macro_lefs] {
+    string cat <lef-files> $lef </lef-files>
+  }] ""]
+  regsub {<lef-files>.*?</lef-files>} $text $lef_entries text
+  set tech_file [file dirname $def]/klayout.lyt
+  set technology [open $tech_file w]
+  puts -nonewline $technology $text
+  close $technology
+
+  set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+  exec klayout -zz -rd design_name=$::design -rd in_def=$def -rd in_files=[join $::cell_gds] \
+    -rd seal_file= -rd layer_map= -rd out_file=$gds -rd tech_file=$tech_file \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+}
 
 # CORNERS
 # Setup at SS and hold at FF in one session, for the tree and repair. Views are written one corner a session.

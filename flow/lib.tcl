@@ -58,6 +58,313 @@ proc report_stage_timing {name} {
   }
 }
 
+# VERSION FIELD
+# The tie pairs of ID[15:8], one pair a bit, from the register file's version_tie instances.
+proc is_version_tie {inst} {
+  string match *.u_version_tie.u_tie_* [$inst getName]
+}
+
+# The version ties, the spares and their nets are dont_touch, so that no repair, tree or ECO step resizes,
+# buffers or removes them. A dont_touch cell is left out of global_connect: this comes after the supplies.
+proc hold_ties_and_spares {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[is_version_tie $inst] || [is_spare $inst]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$iterm isOutputSignal]} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
+# SPARE CELLS
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+# A spare group's width and height in database units.
+proc spare_group_size {} {
+  set width 0
+  foreach row $::spare_rows {
+    set row_width 0
+    foreach cell $row {
+      incr row_width [[[ord::get_db] findMaster [dict get $::spare_masters [lindex [split $cell _] 0]]] getWidth]
+    }
+    set width [expr {max($width, $row_width)}]
+  }
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  list $width [expr {[llength $::spare_rows] * $row_height}]
+}
+
+# Rectangles that no spare group may overlap, {xMin yMin xMax yMax} in database units: fixed cells (macros with halo
+# and clearance, slice registers with clearance, taps), the pin areas, the channels' routing corridors and the
+# placement blockages.
+proc spare_keepouts {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set clearance [dbu $::spare_clearance]
+  set rects {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set margin [expr {[dbu $::macro_halo] + $clearance}]
+      lappend rects [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    } elseif {[$master getName] eq $::tap_cell || [is_spare $inst]} {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend rects [list [expr {[$box xMin] - $clearance}] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+    }
+  }
+
+  # Pin areas: along each side over its pins' extent, from the die edge to the pin depth inside the core.
+  set depth [dbu $::spare_pin_depth]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box xMax] <= [$core xMin]} {
+        set side west
+        set along [list [$box yMin] [$box yMax]]
+      } elseif {[$box xMin] >= [$core xMax]} {
+        set side east
+        set along [list [$box yMin] [$box yMax]]
+      } elseif {[$box yMax] <= [$core yMin]} {
+        set side south
+        set along [list [$box xMin] [$box xMax]]
+      } else {
+        set side north
+        set along [list [$box xMin] [$box xMax]]
+      }
+      if {[info exists extent($side)]} {
+        lassign $extent($side) low high
+        set along [list [expr {min($low, [lindex $along 0])}] [expr {max($high, [lindex $along 1])}]]
+      }
+      set extent($side) $along
+    }
+  }
+  foreach side [array names extent] {
+    lassign $extent($side) low high
+    set low [expr {$low - $depth}]
+    set high [expr {$high + $depth}]
+    switch $side {
+      west  { lappend rects [list [$die xMin] $low [expr {[$core xMin] + $depth}] $high] }
+      east  { lappend rects [list [expr {[$core xMax] - $depth}] $low [$die xMax] $high] }
+      south { lappend rects [list $low [$die yMin] $high [expr {[$core yMin] + $depth}]] }
+      north { lappend rects [list $low [expr {[$core yMax] - $depth}] $high [$die yMax]] }
+    }
+  }
+
+  # Channel corridors along both macro edges, where the pins' wires run.
+  set corridor [dbu $::spare_corridor]
+  foreach channel [swath_channels] {
+    lassign $channel west east bottom top
+    lappend rects [list $west $bottom [expr {$west + $corridor}] $top] [list [expr {$east - $corridor}] $bottom $east $top]
+  }
+
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $rects
+}
+
+# SPARE SITES
+# The lower-left corners of the spare groups, {x y} in database units: the channels' centre columns first, then the
+# lattice, each group at the free spot nearest its target, then more groups at the spots of the standard-cell area
+# furthest from any group until none is beyond the reach. The placement calls it once the slices are fixed, so the
+# sites follow from the floorplan alone. Prints the count and the coverage of the rows, sampled every 2 um along
+# every fourth row.
+proc spare_sites {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [spare_group_size] width height
+  spare_map rows bins
+
+  # Targets: group centres.
+  set targets {}
+  set channels [swath_channels]
+  foreach channel $channels {
+    lassign $channel west east bottom top
+    set pitch [dbu $::spare_channel_pitch]
+    for {set y [expr {$bottom + $pitch / 2}]} {$y < $top} {incr y $pitch} {
+      lappend targets [list [expr {($west + $east) / 2}] $y]
+    }
+  }
+  lassign [lmap value $::spare_lattice { dbu $value }] step_x step_y
+  set line 0
+  for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
+    set offset [expr {$line % 2 ? 3 * $step_x / 4 : $step_x / 4}]
+    for {set x [expr {[$core xMin] + $offset}]} {$x < [$core xMax]} {incr x $step_x} {
+      set in_channel 0
+      foreach channel $channels {
+        lassign $channel west east bottom top
+        if {$x >= $west && $x <= $east && $y >= $bottom && $y <= $top} {
+          set in_channel 1
+        }
+      }
+      if {!$in_channel} {
+        lappend targets [list $x $y]
+      }
+    }
+    incr line
+  }
+
+  set sites {}
+  foreach target $targets {
+    set site [spare_spot rows bins $target $width $height]
+    if {$site ne ""} {
+      lappend sites $site
+    }
+  }
+
+  # Coverage samples on every fourth row.
+  set samples {}
+  foreach y [lsort -integer [array names rows]] {
+    if {(($y - [$core yMin]) / $row_height) % 4} continue
+    foreach span $rows($y) {
+      lassign $span x_min x_max
+      for {set x [expr {$x_min + [dbu 1.0]}]} {$x < $x_max} {incr x [dbu 2.0]} {
+        lappend samples [list $x [expr {$y + $row_height / 2}]]
+      }
+    }
+  }
+  set distance [lrepeat [llength $samples] inf]
+  set placed 0
+  set reach [dbu $::spare_reach]
+  set skipped {}
+  while 1 {
+    foreach site [lrange $sites $placed end] {
+      set cx [expr {[lindex $site 0] + $width / 2}]
+      set cy [expr {[lindex $site 1] + $height / 2}]
+      set index 0
+      foreach sample $samples {
+        set d [expr {abs([lindex $sample 0] - $cx) + abs([lindex $sample 1] - $cy)}]
+        if {$d < [lindex $distance $index]} {
+          lset distance $index $d
+        }
+        incr index
+      }
+    }
+    set placed [llength $sites]
+    set worst -1
+    set worst_index -1
+    set index 0
+    foreach d $distance {
+      if {$d > $reach && $d > $worst && $index ni $skipped} {
+        set worst $d
+        set worst_index $index
+      }
+      incr index
+    }
+    if {$worst_index < 0} break
+    set site [spare_spot rows bins [lindex $samples $worst_index] $width $height]
+    if {$site eq ""} {
+      lappend skipped $worst_index
+      continue
+    }
+    lappend sites $site
+  }
+  foreach index $skipped {
+    lassign [lindex $samples $index] x y
+    puts [format "spare sites: no spot for a group within 12 um of (%.1f, %.1f), %.1f um from the nearest group" \
+      [um $x] [um $y] [um [lindex $distance $index]]]
+  }
+  set worst [tcl::mathfunc::max {*}$distance]
+  puts [format "spare sites: %d groups, %d targets, %d row samples, furthest %.1f um from a group centre, %d beyond %.1f um" \
+    [llength $sites] [llength $targets] [llength $samples] [um $worst] [llength $skipped] $::spare_reach]
+  return $sites
+}
+
+# The rows' spans by their bottom edge, and the keep-outs sorted into 10 um bins, for spare_spot.
+proc spare_map {rows_name bins_name} {
+  upvar $rows_name rows $bins_name bins
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+  set bins(size) [dbu 10.0]
+  foreach rect [spare_keepouts] {
+    spare_bin_add bins $rect
+  }
+}
+
+proc spare_bin_add {bins_name rect} {
+  upvar $bins_name bins
+  set bin $bins(size)
+  lassign $rect x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      lappend bins($i,$j) $rect
+    }
+  }
+}
+
+# The free spot for a box nearest to a target centre within 12 um, Manhattan, on the rows and the site grid;
+# empty if there is none. A spot needs rows under the box's whole width and no keep-out in it. The spot found is
+# a keep-out from then on.
+proc spare_spot {rows_name bins_name target width height} {
+  upvar $rows_name rows $bins_name bins
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bin $bins(size)
+  lassign $target tx ty
+  set window [dbu 12.0]
+  set step [expr {5 * $site_width}]
+  set x0 [expr {[$core xMin] + $site_width * round(($tx - $width / 2 - [$core xMin]) / double($site_width))}]
+  set y0 [expr {[$core yMin] + $row_height * round(($ty - $height / 2 - [$core yMin]) / double($row_height))}]
+  set count [expr {$window / $step}]
+  set row_count [expr {$window / $row_height}]
+  set candidates {}
+  for {set i -$count} {$i <= $count} {incr i} {
+    for {set j -$row_count} {$j <= $row_count} {incr j} {
+      set x [expr {$x0 + $i * $step}]
+      set y [expr {$y0 + $j * $row_height}]
+      lappend candidates [list [expr {abs($x + $width / 2 - $tx) + abs($y + $height / 2 - $ty)}] $x $y]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate - x y
+    set fits 1
+    for {set row_y $y} {$row_y < $y + $height && $fits} {incr row_y $row_height} {
+      set fits 0
+      if {![info exists rows($row_y)]} break
+      foreach span $rows($row_y) {
+        if {[lindex $span 0] <= $x && $x + $width <= [lindex $span 1]} {
+          set fits 1
+        }
+      }
+    }
+    if {!$fits} continue
+    for {set i [expr {$x / $bin}]} {$i <= ($x + $width) / $bin && $fits} {incr i} {
+      for {set j [expr {$y / $bin}]} {$j <= ($y + $height) / $bin && $fits} {incr j} {
+        if {![info exists bins($i,$j)]} continue
+        foreach rect $bins($i,$j) {
+          lassign $rect x_min y_min x_max y_max
+          if {$x < $x_max && $x_min < $x + $width && $y < $y_max && $y_min < $y + $height} {
+            set fits 0
+            break
+          }
+        }
+      }
+    }
+    if {$fits} {
+      spare_bin_add bins [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
 proc macro_insts {} {
   lmap inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -113,6 +113,41 @@ set slice_edge_gap 10.8             ;# core's south or north edge to the outer e
 set slice_tolerance 1.0
 set slice_ceiling core              ;# core: lane 1 hangs from the core's north edge, swath: from the swath buffers
 
+# SPARE CELLS
+# Groups of spare cells for metal-only changes, LVT like the logic, each of the kinds below with its count. A
+# group is four rows high and about 1.9 um wide; its rows hold these cells from the south, each as kind_index, and
+# one tie-low cell drives every data input of the group. The groups lie on a lattice of rows spaced by the second
+# figure, each row's groups spaced by the first and every other row offset by half of it, so that no point of the
+# lattice lies more than a quarter of the first plus half the second, 16 um Manhattan, from a group. The macro
+# channels get a column of groups of their own on their centre lines. Groups are kept out of the slice columns and
+# the macro halos by the clearance, out of the pin areas to the depth given, and out of the routing corridor along
+# each channel's macro pin edges. Where a group could not go, or a spot of the standard-cell area is still more
+# than the reach from a group, a group goes as close as it can; the reach is 2 um under the requirement's 20 um,
+# since coverage is sampled on a 2 um grid.
+set spare_masters {
+  inv   INVx1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2  XOR2x1_ASAP7_75t_L
+  flop  SDFHx1_ASAP7_75t_L
+  tie   TIELOx1_ASAP7_75t_L
+}
+set spare_rows {
+  {flop_0 inv_0}
+  {flop_1 inv_1}
+  {xor2_0 aoi22_0 buf_0 tie_0}
+  {oai22_0 nand2_0 nand2_1 nor2_0 nor2_1}
+}
+set spare_lattice {36.0 18.0}
+set spare_channel_pitch 24.0
+set spare_reach 18.8
+set spare_clearance 1.0
+set spare_pin_depth 3.0
+set spare_corridor 4.0              ;# from a channel's macro edge, its halo included
+
 # PLACEMENT
 # One timing-driven pass of the placer, since each pass rebuffers the whole netlist for several minutes.
 set place_density 0.60

@@ -65,7 +65,8 @@ module register_file
   localparam logic [7:0] TILES_DISCARDED_OFFSET = 8'h38;
 
   // RESET VALUES AND CONSTANTS
-  localparam logic [31:0] ID_VALUE      = {16'h4B52, 8'd1, 8'(LANES)};
+  localparam logic [15:0] ID_DESIGN     = 16'h4B52;
+  localparam logic [7:0]  VERSION       = 8'd1;      // metal-programmable, see version_tie
   localparam logic [1:0]  PASSES_RESET  = 2'd2;
   localparam logic [15:0] K_RESET       = 16'h0400;   // 4.0, clipping beyond two sigma
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
@@ -87,6 +88,7 @@ module register_file
   logic        write_enable;
   logic        read_done;
   logic [31:0] read_value;
+  logic [7:0]  version;
 
   logic        write_irq_status;
   logic        write_irq_enable;
@@ -333,10 +335,20 @@ module register_file
   always_ff @(posedge read_address_clk)
     read_address <= araddr[7:2];
 
+  // VERSION FIELD
+  // Each bit comes from a tie pair of its own, so that a metal-only change can set the version.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_version
+    version_tie #(
+      .VALUE (VERSION[bit_index])
+    ) u_version_tie (
+      .value (version[bit_index])
+    );
+  end
+
   // READ DECODE
   always_comb
     case ({read_address, 2'b00})
-      ID_OFFSET:              read_value = ID_VALUE;
+      ID_OFFSET:              read_value = {ID_DESIGN, version, 8'(LANES)};
       STATUS_OFFSET:          read_value = {30'd0, core_discarding, core_busy};
       IRQ_STATUS_OFFSET:      read_value = {29'd0, irq_status};
       IRQ_ENABLE_OFFSET:      read_value = {29'd0, irq_enable};

@@ -3,6 +3,10 @@ source flow/lib.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_cts"}]
 set work $build_dir/checks/clocks
 set offset_limit 30.0
+# Transition at TT: sign-off's 60 ps clock-pin bar on every input inside the trees (buffers and clock gates), and
+# 10% under it at the register and macro clock pins.
+set tree_slew_limit 60.0
+set sink_slew_limit 54.0
 file mkdir $work
 
 # SESSIONS
@@ -102,6 +106,29 @@ if {![info exists ::env(CHECK_CORNER)]} {
     }
   }
   puts "slew in ps at every pin that a clock reaches"
+  puts ""
+
+  # TREE AND SINK TRANSITION AT TT
+  puts [format "%-10s %-6s %6s %8s %6s %5s  %s" mode pins count worst limit over pin]
+  foreach mode {func scan_shift} {
+    foreach kind {tree sink} limit [list $tree_slew_limit $sink_slew_limit] {
+      lassign [dict get $results typical $mode ${kind}_slew] count worst pin over
+      set over 0
+      foreach slew [dict get $results typical $mode ${kind}_slews] {
+        if {$slew > $limit} {
+          incr over
+        }
+      }
+      puts [format "%-10s %-6s %6d %8.1f %6.1f %5d  %s" $mode $kind $count $worst $limit $over $pin]
+      if {$count == 0} {
+        lappend failures "no $kind clock pin found at typical in $mode"
+      } elseif {$over > 0} {
+        lappend failures "$over $kind clock pins over $limit ps at typical in $mode"
+      }
+    }
+  }
+  puts "transition in ps at typical: tree pins are the inputs of buffers and clock gates in a clock's network,"
+  puts "sink pins the clock pins of registers and macros"
   if {[dict get $func slew_limit] eq "none"} {
     puts "the SDC sets no set_max_transition -clock_path, so only the worst slew is reported"
   }
@@ -316,6 +343,29 @@ foreach pin $clock_pins {
   }
 }
 dict set figures slew [list $count $worst $worst_pin $limit $over]
+
+# Inputs of tree cells apart from the sinks' clock pins, each kind with its count, worst pin and every slew.
+foreach kind {tree sink} {
+  set slews($kind) {}
+  set worst_of($kind) {0 0.0 ""}
+}
+foreach pin $clock_pins {
+  if {[get_property $pin direction] ne "input"} continue
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[regexp {^(BUF|INV|ICG|HB)} $master] ? "tree" : "sink"}]
+  set slew [get_property $pin slew_max]
+  lappend slews($kind) $slew
+  lassign $worst_of($kind) count worst worst_pin
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  set worst_of($kind) [list [incr count] $worst $worst_pin]
+}
+foreach kind {tree sink} {
+  dict set figures ${kind}_slew [concat $worst_of($kind) 0]
+  dict set figures ${kind}_slews $slews($kind)
+}
 
 set file [open $work/$stage.$corner.$mode.figures w]
 puts $file $figures

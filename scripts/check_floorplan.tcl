@@ -184,7 +184,7 @@ foreach net [$block getNets] {
 # chain changes clock.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop} {
+  if {[[$inst getMaster] getName] eq $scan_flop && ![is_spare $inst]} {
     incr scan_flops
   }
 }

@@ -13,7 +13,8 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN $defines \
   --top-module pass_latency_tb -Mdir "$work/obj" -o pass_latency \
-  rtl/kohuhu_pkg.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.v \
+  rtl/kohuhu_pkg.sv rtl/clock_gate.sv rtl/version_tie.sv tb/models/ICGx2_ASAP7_75t_L.v \
+  tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v \
   tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v \
   rtl/swath_buffer.sv rtl/write_unit.sv rtl/read_unit.sv rtl/mask_unit.sv rtl/tile_sequencer.sv \
   rtl/result_unit.sv rtl/lane.sv rtl/register_file.sv rtl/kohuhu_ref.sv \

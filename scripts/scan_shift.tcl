@@ -53,13 +53,19 @@ proc next_stops {net inversions} {
 }
 
 # CHAINS
-# A scan flop stores SI and drives QN, so it inverts once, as does every inverter on the way.
+# A scan flop stores SI and drives QN, so it inverts once, as does every inverter on the way. Spare flops are on no
+# chain: a chain that reaches one counts it, so that the count then fails.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  if {[is_spare $inst]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+puts "$spare_flops spare flops are left out of the chains"
 
 set file [open $out w]
 set chained 0

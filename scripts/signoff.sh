@@ -29,6 +29,7 @@ step slices_routed make check-slices VARIANT=$variant CHECK_STAGE=10_detail_rout
 step slices_eco make check-slices VARIANT=$variant CHECK_STAGE=10_eco
 step slices_hold make check-slices VARIANT=$variant CHECK_STAGE=10_hold
 step slices_final make check-slices VARIANT=$variant CHECK_STAGE=6_final
+step spares make check-spares VARIANT=$variant CHECK_STAGE=6_final
 step pass_latency env BUILD_DIR=$build/checks/pass_latency scripts/pass_latency.sh
 step vt make check-vt VARIANT=$variant CHECK_STAGE=6_final
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=6_final

@@ -16,8 +16,17 @@ figure = "die_area_um2"
 max = 22500
 
 # POWER
-# Release 1.2: at least 5% under release 1.1's workload power of 70.42 mW.
+# Release 1.3: at most 1% over release 1.2's workload power of 54.19 mW (run D4).
 
 [[goal]]
 figure = "power_mw"
-max = 66.9
+max = 54.7
+
+# FIXED CELLS
+# The macros, taps, slice registers, spare cells and version ties as the flow fixed them before detailed placement:
+# none may move or go missing in any later step, the tree, ECO and hold stages included.
+
+[frozen]
+start = "$flow/6_fixed.def"
+keep = ["placement"]
+reason = "the spare cells and version ties must stay where the flow placed them, for metal-only changes"

@@ -9,6 +9,17 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# SPARE FLOPS OFF THE CLOCK
+# The tree builder cannot connect a dont_touch flop (ODB-0370), so the spare flops leave clk until their leaf nets
+# are built.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    $inst setDoNotTouch 1
+  }
+}
+
 # A new clock buffer at x y, driving the given clock pins on a net of its own.
 proc add_tap_buffer {name master x y iterms} {
   set block [ord::get_db_block]
@@ -80,6 +91,59 @@ proc build_leaves {name net iterms} {
     lappend leaves [[add_tap_buffer ${name}_leaf_[llength $leaves] $::clock_leaf_buffer $x $y $pins] findITerm A]
   }
   return $leaves
+}
+
+# The tree below one gate or stand-in: leaf buffers for its clock pins, and a driver buffer at x y on net. Leaves
+# beyond the driver's reach are shared among branch buffers at the centroids of their groups (with clock_branch_mode
+# all, every leaf of such a tree is), and a branch beyond the reach is fed through repeaters spaced along the way.
+proc build_gate_tree {name net iterms x y} {
+  set leaves [build_leaves $name $net $iterms]
+  set driver [add_tap_buffer ${name}_driver $::clock_gate_driver $x $y {}]
+  [$driver findITerm A] connect $net
+  set driver_net [[$driver findITerm Y] getNet]
+  set reach [dbu $::clock_driver_reach]
+  set farthest 0
+  set far {}
+  foreach leaf $leaves {
+    lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach} {
+      lappend far [list $leaf_y $leaf_x $leaf]
+    } else {
+      $leaf connect $driver_net
+    }
+  }
+  if {$::clock_branch_mode eq "all" && [llength $far]} {
+    set far [lmap leaf $leaves {
+      lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+      list $leaf_y $leaf_x $leaf
+    }]
+  }
+
+  set branches 0
+  set repeaters 0
+  foreach group [grid_groups $far $::clock_branch_side $::clock_branch_size] {
+    lassign $group branch_x branch_y pins
+    incr repeaters [feed_branch ${name}_branch_$branches $driver_net $x $y $branch_x $branch_y $pins]
+    incr branches
+  }
+  return [list [llength $leaves] $branches $repeaters [um $farthest]]
+}
+
+# A branch buffer at branch_x branch_y for the given pins, fed from net at x y through repeaters spaced evenly where
+# the branch lies beyond the driver reach. Returns the repeater count.
+proc feed_branch {name net x y branch_x branch_y pins} {
+  set branch [add_tap_buffer $name $::clock_branch_buffer $branch_x $branch_y $pins]
+  set steps [expr {int(ceil((abs($branch_x - $x) + abs($branch_y - $y)) / double([dbu $::clock_driver_reach])))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater [add_tap_buffer ${name}_repeater_$step $::clock_branch_buffer \
+      [expr {$x + ($branch_x - $x) * $step / $steps}] [expr {$y + ($branch_y - $y) * $step / $steps}] {}]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  [$branch findITerm A] connect $net
+  return [expr {max(0, $steps - 1)}]
 }
 
 # A clock buffer at the core's edge next to a pin, to be legalised.
@@ -156,10 +220,15 @@ foreach name {clk_root_buffer axil_clk_root_buffer clk_macro_buffer} {
 # GATED TREES
 # The tree builder gives each clock gate an H-tree of its own, two to four buffers deep by its register count, and
 # then delays every shallower branch to the deepest. Each gate here drives one driver buffer beside it, and the
-# driver the leaf buffers of its register groups, so that every gated register lies exactly two buffers below its
-# gate. Registers on the clock ports themselves get the same two levels behind a buffer that stands in for the gate.
+# driver the leaf buffers of its register groups, so that a gated register lies two buffers below its gate.
+# Registers on the clock ports themselves get the same levels behind buffers that stand in for gates, one for the
+# registers of each square of the stand-in side, since one driver at the centroid of all of them gave its branches
+# 73 ps edges at TT.
 # A gate stays where placement put it, near its enable logic: moved to its leaves, it missed setup at its enable by
-# up to 9 ps at the tree stage and made clk 10 ps later.
+# up to 9 ps at the tree stage and made clk 10 ps later. In release 1.2 the driver beside a large gate gave its
+# leaves up to 130 um away edges of 218 ps at TT, so the leaves beyond the driver's reach get a level of branch
+# buffers amid them. Drivers at the leaves' centroids, fed by the gate, made clk 34 ps later at SS: an ICGx2 cannot
+# carry those wires.
 set gate_index 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
@@ -170,28 +239,34 @@ foreach inst [$block getInsts] {
       lappend iterms $iterm
     }
   }
-  set name gate_clock_$gate_index
-  set leaves [build_leaves $name $net $iterms]
-  lassign [$inst getLocation] x y
-  [[add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves] findITerm A] connect $net
+  lassign [build_gate_tree gate_clock_$gate_index $net $iterms {*}[$inst getLocation]] leaves branches repeaters \
+    farthest
+  puts [format "%s: %d registers, %d leaves, %d branches, %d repeaters, farthest leaf %.1f um" [$inst getName] \
+    [llength $iterms] $leaves $branches $repeaters $farthest]
   incr gate_index
 }
 foreach port {clk axil_clk} {
   set net [$block findNet ${port}_root]
-  set iterms {}
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      lappend iterms $iterm
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL" &&
+        ![is_spare $inst]} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $y $x $iterm]
     }
   }
-  if {![llength $iterms]} continue
-  set name ${port}_ungated
-  set leaves [build_leaves $name $net $iterms]
-  set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 0 }]] / [llength $leaves]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex [[$leaf getInst] getLocation] 1 }]] / [llength $leaves]}]
-  set driver [add_tap_buffer ${name}_driver $clock_gate_driver $x $y $leaves]
-  [[add_tap_buffer ${name}_gate $clock_gate_stand_in $x $y [list [$driver findITerm A]]] findITerm A] connect $net
-  puts "$port: [llength $iterms] ungated registers on [llength $leaves] leaves"
+  set region_index 0
+  foreach region [grid_groups $sinks $clock_stand_in_side [llength $sinks]] {
+    lassign $region x y iterms
+    set name ${port}_ungated_$region_index
+    set stand_in [add_tap_buffer ${name}_gate $clock_gate_stand_in $x $y {}]
+    [$stand_in findITerm A] connect $net
+    lassign [build_gate_tree $name [[$stand_in findITerm Y] getNet] $iterms $x $y] leaves branches repeaters farthest
+    puts [format "%s: %d ungated registers, %d leaves, %d branches, %d repeaters, farthest leaf %.1f um" $name \
+      [llength $iterms] $leaves $branches $repeaters $farthest]
+    incr region_index
+  }
 }
 puts "gated trees: $gate_index gates"
 
@@ -199,6 +274,33 @@ puts "gated trees: $gate_index gates"
 clock_tree_synthesis -clk_nets {clk_root axil_clk_root clk_macro} \
   -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# FAR SINKS OF THE TREES
+# The tree builder's last buffers reach gates and stand-ins up to 100 um away, with edges up to 126 ps at TT in the
+# compact outline. Sinks beyond the driver reach get a branch buffer for each group, fed through repeaters where the
+# group lies beyond the reach too.
+set reach [dbu $clock_driver_reach]
+set far_index 0
+foreach inst [$block getInsts] {
+  if {!$clock_far_sink_branches || ![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  set net [$output getNet]
+  lassign [$inst getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+      lappend far [list $sink_y $sink_x $iterm]
+    }
+  }
+  foreach group [grid_groups $far $clock_branch_side $clock_branch_size] {
+    lassign $group branch_x branch_y pins
+    feed_branch clock_reach_$far_index $net $x $y $branch_x $branch_y $pins
+    incr far_index
+  }
+}
+puts "tree sinks beyond the reach: $far_index branches"
 detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -447,6 +549,40 @@ foreach corner {slow fast} {
   puts [format "mean arrival at %s: clk %.1f ps, axil_clk %.1f ps" $corner \
     [mean_clock_arrival clk $corner] [mean_clock_arrival axil_clk $corner]]
 }
+
+# SPARE FLOPS
+# A spare flop's clock pin hangs on the nearest leaf net of clk, gated or not, so that an ECO can use the flop
+# without new clock wiring; moving it to another leaf net is a metal change as well. On the ungated leaves alone, 96
+# spare flops gave those leaves 157 ps edges. Tied off instead, the flop would stand unclocked, which sign-off's
+# constraint check rejects. The spare is let go of dont_touch for the connection only.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {([string match *_leaf_*_buffer [$inst getName]] || [string match channel_clock_*_buffer [$inst getName]]) &&
+      [clock_source [[$inst getFirstOutput] getNet]] eq "clk"} {
+    lappend leaf_buffers $inst
+  }
+}
+set spare_flops 0
+set spare_wire 0
+foreach inst [$block getInsts] {
+  if {![is_spare $inst] || [$inst findITerm CLK] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $buffer]
+    }
+  }
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] connect [[[lindex $nearest 1] getFirstOutput] getNet]
+  $inst setDoNotTouch 1
+  incr spare_flops
+  incr spare_wire [lindex $nearest 0]
+}
+puts [format "spare flops: %d on the nearest of %d clk leaf nets, %.1f um from the leaf buffer on average" \
+  $spare_flops [llength $leaf_buffers] [um [expr {$spare_wire / max(1, $spare_flops)}]]]
 
 # TIMING REPAIR
 # The SDC read again now takes its port budgets from the built tree.

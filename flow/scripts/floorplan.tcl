@@ -223,9 +223,25 @@ foreach {side patterns} $pin_sides {
 }
 
 # TIE CELLS
+# The version field's tie pairs are the metal-programmable bits: repair of the tie fanout passes them by, unused
+# half included. The unused half's net takes the name of its wire in version_tie (high or low), so that every net
+# of the field has a name of its own. They are held dont_touch from the slices stage on, once on the supplies.
+set version_ties {}
+foreach inst [$block getInsts] {
+  if {![is_version_tie $inst]} continue
+  lappend version_ties $inst
+  $inst setDoNotTouch 1
+  set net [[$inst getFirstOutput] getNet]
+  if {![string match *.version* [$net getName]]} {
+    $net rename [string map {.u_tie_high .high .u_tie_low .low} [$inst getName]]
+  }
+}
 foreach tie [list $tie_high $tie_low] {
   set lib_cell [get_lib_cells [lindex $tie 0]]
   repair_tie_fanout -separation 2 [get_name [get_property $lib_cell library]]/[lindex $tie 0]/[lindex $tie 1]
+}
+foreach inst $version_ties {
+  $inst setDoNotTouch 0
 }
 
 # Repair leaves the tie cells at the core's south-west corner. Where a macro covers it they move to the nearest row,

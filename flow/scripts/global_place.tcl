@@ -11,6 +11,55 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density \
   -timing_driven_net_reweight_overflow $timing_reweight_overflow
 
+# VERSION FIELD
+# Each bit's tie pair goes side by side, tie-high to the west, FIRM at the free spot nearest the bit's load in the
+# read logic, which the placer put by the register file.
+set block [ord::get_db_block]
+spare_map rows bins
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[is_version_tie $inst] && [regexp {g_version\\\[(\d+)\\\]\.u_version_tie\.u_tie_(high|low)$} [$inst getName] -> bit kind]} {
+    dict set pairs $bit $kind $inst
+  }
+}
+if {[dict size $pairs] != 8} {
+  error "[dict size $pairs] version tie pairs found, not 8"
+}
+foreach bit [lsort -integer [dict keys $pairs]] {
+  set high [dict get $pairs $bit high]
+  set low [dict get $pairs $bit low]
+  set target ""
+  foreach inst [list $high $low] {
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set bit_net [$iterm getNet]
+        set box [[$iterm getInst] getBBox]
+        set target [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  set spot [spare_spot rows bins $target $width $row_height]
+  if {$target eq "" || $spot eq ""} {
+    error "no place for version bit $bit's tie pair"
+  }
+  lassign $spot x y
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      set orientation [$row getOrient]
+    }
+  }
+  foreach inst [list $high $low] {
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  puts [format "version bit %d: tie pair at (%.3f, %.3f), bit net %s" $bit [um [lindex $spot 0]] [um $y] \
+    [$bit_net getName]]
+}
+
 # SCAN CHAINS
 # The axil_clk registers form the last chain, so no chain changes clock. The clk registers are cut into strips from
 # west to east, one a chain. A chain runs down the strip's west half and back up its east half, so that both of its
@@ -20,7 +69,7 @@ set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $b
 set core_flops {}
 set register_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  if {[[$inst getMaster] getName] ne $scan_flop || [is_spare $inst]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
   switch $clock {
@@ -104,3 +153,20 @@ estimate_parasitics -placement
 report_stage_timing 6_global_place
 
 save_stage 6_global_place
+
+# FIXED CELLS
+# The macros, taps, slice registers, spare cells and version ties, where they stand for good, as the start of
+# sign-off's frozen placement check. The stage is saved first; only the DEF sees the other cells go, and no net or
+# cell is dont_touch for that.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_def $build_dir/6_fixed.def

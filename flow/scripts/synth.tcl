@@ -25,8 +25,10 @@ flatten
 # Name every flop after the register bit that it holds, so that scripts find them by name. Only the register
 # wires keep public names through mapping, because opt_clean names an aliased net after a public wire first.
 setattr -set register 1 t:\$dff {%co:+[Q]} w:* %i
+# The version bits keep their names too, since the integration notes name each bit's net.
+setattr -set register 1 w:u_register_file.version
 yosys rename -hide w:* a:register %d
-setattr -set keep 1 t:ICG*
+setattr -set keep 1 t:ICG* t:TIE*
 foreach master $macro_masters {
   setattr -set keep 1 t:$master
 }

@@ -21,3 +21,8 @@ set slice_stages [concat {*}[lmap stage $slice_stages {
 }]]
 set slice_ceiling swath
 set slice_edge_gap 4.32
+
+# CLOCK TREE
+# Branches for the tree builder's far sinks took the mean clk arrival at the tree stage from 291.3 to 301.7 ps here,
+# too close to the 275 ps insertion limit after routing, so the far gates keep their direct wires.
+set clock_far_sink_branches 0
