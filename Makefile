@@ -207,6 +207,11 @@ metal-flip: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) flow/scripts/metal_flip.tcl 2>&1 | tee $(FLOW_BUILD)/metal_flip.log
 	signoff run signoff/kohuhu_ref-metal_flip.toml --only frozen,routing,drc --out build/signoff/metal_flip -j 8
 
+# Clock nets, their parasitics and the clock latency before and after a stage (default the hold stage).
+.PHONY: clock-parasitics
+clock-parasitics:
+	CHECK_BEFORE=$(or $(CHECK_BEFORE),10_eco) CHECK_AFTER=$(or $(CHECK_AFTER),10_hold) tclsh scripts/clock_parasitics.tcl
+
 # A picture of the fixed cells alone, where the spare groups show.
 .PHONY: fixed-picture
 fixed-picture:

@@ -11,7 +11,7 @@ its recipe in an AXI4-Lite register file.
 The chip carries sixteen instances of one hard macro in ASAP7, timed at 889 ps (1.125 GHz) at the SS corner. The
 outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each edge. The abstract blocks M1 to M9
 over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
-fits an outline of 129.276 x 167.670 um, and the last section describes it.
+fits an outline of 129.330 x 167.670 um, and the last section describes it.
 
 Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), and each stands in one
 place with the run named. Figures of earlier runs say so.
@@ -462,6 +462,79 @@ A missing database or a slice register that is not found stops the check with an
 by name. A register that an ECO renames drops out of the check and of its count, and a clone is not checked at all, so
 the count must read 2192.
 
+Spare cells
+-----------
+
+Spare cells let a later revision change the logic by metal and vias alone. They are placed in groups, each of two
+INVx1, one BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and two SDFHx1 scan flip-flops, all
+LVT as the logic is, and one TIELOx1 that drives every data input of the group. Outputs are left open. Every cell
+is named spare_g<N>_<kind>_<i> (kind inv, buf, nand2, nor2, aoi22, oai22, xor2, flop or tie), in the netlist, the
+DEF and the views alike, and no spare is on a scan chain, since SI and SE are tied low with D.
+
+A group is four rows high and 1.836 um wide:
+
+======  ==============================================
+Row     Cells, from the west
+======  ==============================================
+4       oai22_0, nand2_0, nand2_1, nor2_0, nor2_1
+3       xor2_0, aoi22_0, buf_0, tie_0
+2       flop_1, inv_1
+1       flop_0, inv_0
+======  ==============================================
+
+The groups are placed before global placement, after the slice registers, on a lattice whose rows are 18 um apart
+with groups 36 um apart along a row and every other row offset by 18 um. No point of that lattice lies more than
+18 um (Manhattan) from a group's centre. Each channel between the swath-buffer columns has a column of its own on
+its centre line, one group every 24 um. A group keeps 1 um from the slice columns and from the macro halos, stays
+out of the pin areas (3 um into the core along each side's pin span) and out of the 4 um next to each channel's
+macro edges, where the macro pins are reached. A group that cannot stand at its lattice point goes to the nearest
+free spot within 12 um. Where a point of a row is then still more than 18.8 um from a group, another group is placed
+next to it. The sites follow from the floorplan alone (macros, rows, taps, slices and pins).
+
+The groups are FIRM and dont_touch from then on, so that no repair, tree, ECO or hold step moves, resizes, buffers
+or removes one. Sign-off's frozen check holds them in place: its start is the DEF of the cells fixed before
+detailed placement (6_fixed.def of the build), with the macros, taps, slice registers and version ties.
+
+Each spare flop's clock pin is on the nearest leaf net of clk, gated or not, so an ECO can use the flop without
+new clock wiring, and moving the pin to another leaf net is itself a metal change. A flop with its clock tied would
+be an unclocked register, which sign-off's constraint check rejects.
+
+Version field
+~~~~~~~~~~~~~
+
+ID[15:8] holds the design's version and reads 0x01 in this release. Each bit comes from its own pair of tie cells
+placed side by side by the read logic, tie-high to the west. The bit's net is on one cell of the pair, and the
+other cell's output net is open. The read logic takes the eight nets as signals. The cells of bit N are
+u_register_file.g_version[N].u_version_tie.u_tie_high and .u_tie_low, the bit's net is u_register_file.version[N],
+and the open net is u_register_file.g_version[N].u_version_tie.low or .high. The sites are the lower-left corner of
+the tie-high cell, from the block's run R8 and the compact outline's run D5.
+
+=====  ======  ==================  ===============  ================  =================
+Bit    ID bit  Bit net on          Open net         Site, block (um)  Site, compact (um)
+=====  ======  ==================  ===============  ================  =================
+0      8       u_tie_high (1)      .low             59.400, 3.780     8.208, 2.160
+1      9       u_tie_low (0)       .high            58.968, 3.780     8.316, 4.590
+2      10      u_tie_low (0)       .high            57.240, 3.780     10.044, 2.160
+3      11      u_tie_low (0)       .high            66.204, 3.780     11.178, 6.210
+4      12      u_tie_low (0)       .high            64.800, 4.860     17.226, 6.210
+5      13      u_tie_low (0)       .high            66.528, 3.780     17.334, 4.320
+6      14      u_tie_low (0)       .high            66.150, 4.050     14.688, 5.940
+7      15      u_tie_low (0)       .high            63.720, 4.590     8.856, 5.940
+=====  ======  ==================  ===============  ================  =================
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on this base keeps every cell where it is. New logic is built from the spares of the groups nearest to its
+signals: a spare's input leaves its tie net for the new signal, and a spare's output joins the nets that it must
+drive. A version bit is changed by moving its net to the other cell of its pair and rerouting both nets. Only the
+changed nets lose their wiring and are routed again.
+
+``make metal-flip`` makes such a change as a trial on a copy of the block's final database. It flips ID[8], routes
+the two nets again and writes metal_flip/ in the build folder with its database, DEF and GDS. Sign-off's frozen,
+routing and drc checks then judge the copy against the final database, with base layers, placement, pins and outline
+kept (signoff/kohuhu_ref-metal_flip.toml).
+
 Compact derivative
 ------------------
 
@@ -470,7 +543,7 @@ cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outl
 straps and the timing views differ, and this section gives them. Its figures come from run D4, the derivative's
 build of release 1.2, except where a figure names run D2 of release 1.1.
 
-The outline is a rectangle of 129.276 x 167.670 um (21,676 um2) with the core 0.54 um inside each edge. The abstract
+The outline is a rectangle of 129.330 x 167.670 um (21,685 um2) with the core 0.54 um inside each edge. The abstract
 blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
 ``make views VARIANT=compact`` into build/compact/views.
 
@@ -479,7 +552,7 @@ Pins
 
 Pins have the same layers, depths and widths as the block's, in the same order on the same edges. Only the tile
 stream's span differs: it lies beside the swath buffers, from 52% to 98% of the west edge's length. The table is
-printed by scripts/pin_table.tcl from the final database of run D4.
+printed by scripts/pin_table.tcl from the final database of run D5.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -493,30 +566,30 @@ east   M4     m_res_tlast                             147.516
 east   M4     m_res_tready                            148.860
 east   M4     m_res_tvalid                            150.204
 south  M5     s_axil_araddr[0] to [7]                 13.452 to 20.604       1.008 or 1.056
-south  M5     s_axil_arready                          21.612
+south  M5     s_axil_arready                          21.660
 south  M5     s_axil_arvalid                          22.668
-south  M5     s_axil_awaddr[0] to [7]                 23.676 to 30.828       1.008 or 1.056
+south  M5     s_axil_awaddr[0] to [7]                 23.676 to 30.876       1.008 or 1.056
 south  M5     s_axil_awready                          31.884
 south  M5     s_axil_awvalid                          32.892
-south  M5     s_axil_bready                           33.900
+south  M5     s_axil_bready                           33.948
 south  M5     s_axil_bresp[0] to [1]                  34.956 to 35.964       1.008
-south  M5     s_axil_bvalid                           36.972
-south  M5     s_axil_rdata[0] to [31]                 38.028 to 69.756       1.008 or 1.056
-south  M5     s_axil_rready                           70.764
-south  M5     s_axil_rresp[0] to [1]                  71.820 to 72.828       1.008
-south  M5     s_axil_rvalid                           73.836
-south  M5     s_axil_wdata[0] to [31]                 74.892 to 106.620      1.008 or 1.056
-south  M5     s_axil_wready                           107.628
-south  M5     s_axil_wstrb[0] to [3]                  108.684 to 111.756     1.008 or 1.056
-south  M5     s_axil_wvalid                           112.764
-south  M5     irq                                     113.772
-south  M5     axil_clk                                114.828
-south  M5     axil_rst_n                              115.836
+south  M5     s_axil_bvalid                           37.020
+south  M5     s_axil_rdata[0] to [31]                 38.028 to 69.804       1.008 or 1.056
+south  M5     s_axil_rready                           70.812
+south  M5     s_axil_rresp[0] to [1]                  71.820 to 72.876       1.056
+south  M5     s_axil_rvalid                           73.884
+south  M5     s_axil_wdata[0] to [31]                 74.892 to 106.668      1.008 or 1.056
+south  M5     s_axil_wready                           107.676
+south  M5     s_axil_wstrb[0] to [3]                  108.732 to 111.804     1.008 or 1.056
+south  M5     s_axil_wvalid                           112.812
+south  M5     irq                                     113.820
+south  M5     axil_clk                                114.876
+south  M5     axil_rst_n                              115.884
 north  M5     clk                                     14.412
-north  M5     rst_n                                   17.340
+north  M5     rst_n                                   17.388
 north  M5     scan_en                                 20.316
-north  M5     scan_in[0] to [15]                      23.292 to 67.596       2.928 or 2.976
-north  M5     scan_out[0] to [15]                     70.524 to 114.876      2.928 or 2.976
+north  M5     scan_in[0] to [15]                      23.292 to 67.644       2.928 or 2.976
+north  M5     scan_out[0] to [15]                     70.572 to 114.924      2.928 or 2.976
 =====  =====  ======================================  =====================  =========================
 
 Power
@@ -610,10 +683,10 @@ Slice placement
 ~~~~~~~~~~~~~~~
 
 The slice registers follow the block's scheme in 15 columns a lane, with L1 and L9 split into a sample column and a
-square column. Lane 0 starts at y 4.86 um and lane 1 at y 43.74 um, and the x is the same for both lanes. The
+square column. Lane 0 starts at y 4.86 um and lane 1 at y 41.58 um, and the x is the same for both lanes. The
 columns are spaced evenly from 4 um east of the mask buffer's halo to a last column whose cells end 10 um inside the
-core's east edge. The x positions below are run D2's. Run D4's core, like D3's, is 0.108 um narrower and
-0.27 um lower, so its sites differ slightly, and the table was not printed again for it.
+core's east edge. The table is printed by ``make slice-table VARIANT=compact CHECK_STAGE=6_final`` from the final
+database of run D5.
 
 ======  ==============================================================  ==========  ==========
 Column  Registers, from the south                                       Per lane    x (um)
@@ -621,18 +694,18 @@ Column  Registers, from the south                                       Per lane
 L0      l0_sample                                                       64          39.744
 L1      l1_sample                                                       64          45.306
 \       l1_square                                                       112         50.868
-L2      l2_sample, l2_sum, l2_square_sum                                118         56.430
+L2      l2_sample, l2_sum, l2_square_sum                                118         56.376
 L3      l3_sample, l3_sum, l3_square_sum                                93          61.938
 L4      l4_sample, l4_sum, l4_scaled_square_sum, l4_sum_squared         113         67.500
 L5      l5_sample, l5_sum                                               75          73.062
-L6      l6_sample                                                       64          78.624
-L7      l7_sample                                                       64          84.186
+L6      l6_sample                                                       64          78.570
+L7      l7_sample                                                       64          84.132
 L8      l8_sample                                                       64          89.694
-L9      l9_sample                                                       64          95.256
-\       l9_square                                                       112         100.818
-L10     l10_sum, l10_square_sum                                         29          106.380
+L9      l9_sample                                                       64          95.202
+\       l9_square                                                       112         100.764
+L10     l10_sum, l10_square_sum                                         29          106.326
 L11     l11_sum, l11_scaled_square_sum, l11_sum_squared                 49          111.888
-L12     l12_sum                                                         11          117.450
+L12     l12_sum                                                         11          117.396
 ======  ==============================================================  ==========  ==========
 
 Test

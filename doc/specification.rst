@@ -437,9 +437,10 @@ M9            vertical     2.0           21.6, VDD and VSS  as M8, six straps a 
 
 The bump arrays follow the same rule as release 1.0's, which gives 12 VDD and 9 VSS bumps over the derivative.
 
-As built (run D4), the die is 129.276 x 167.670 um (21,676 um2), since the macro clock gates changed the
-synthesized area that sizes the core, and utilization reaches 71.1% after routing, with 62,615 cells and 7,906 um2 of
-them. Run D2 (release 1.1) had 62,636 cells in a die of 129.384 x 167.940 um.
+As built (run D5, release 1.3), the die is 129.330 x 167.670 um (21,685 um2), since the version field's tie cells
+changed the synthesized area that sizes the core, and utilization reaches 71.9% after routing, with 64,293 cells and
+8,097 um2 of them, spare cells included. Run D4 (release 1.2) had 62,615 cells in a die of 129.276 x 167.670 um, and
+run D2 (release 1.1) 62,636 cells in a die of 129.384 x 167.940 um.
 
 The clk trees are built as the block's. The ECO stage gives a port register that lies early a delay buffer on its
 clock pin and buffers every input that reaches logic without a buffer, in both outlines.

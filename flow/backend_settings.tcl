@@ -11,7 +11,6 @@ set clock_driver_reach 45           ;# um, farthest leaf that a driver takes dir
 set clock_branch_side 40            ;# um, square from which one branch buffer takes its leaves
 set clock_branch_size 8             ;# leaves on one branch buffer
 set clock_branch_buffer BUFx6f_ASAP7_75t_SL
-set clock_branch_mode far           ;# far: only leaves beyond the reach, all: every leaf of such a tree
 if {![info exists clock_far_sink_branches]} {
   set clock_far_sink_branches 1     ;# branches for the tree builder's sinks beyond the reach, 0 in a variant
 }

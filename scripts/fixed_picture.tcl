@@ -16,5 +16,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $picture
 puts "fixed cells of $stage: $picture"

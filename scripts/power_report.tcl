@@ -52,7 +52,7 @@ set fixed_macro_mw {fakeram_256x64 1.5 fakeram7_64x256 2.0}
 # Repair can leave a buffer with a generic name (wireN) on a clock net. Sign-off's clock list names every cell
 # that drives a clock, so that list catches what the name patterns miss.
 set clock_patterns {clkbuf_* clkload* delaybuf_* macro_clock* gate_clock_* clk_ungated_* axil_clk_ungated_*
-  channel_clock_* leaf_clock_* axil_clk_delay_* port_clock_buffer*}
+  channel_clock_* leaf_clock_* axil_clk_delay_* port_clock_buffer* clock_reach_*}
 set clock_listed {}
 foreach line [split [read_file $folder/power/clocks.log] \n] {
   if {[regexp {^GROUP clock (\S+)$} $line -> name]} {
@@ -64,6 +64,9 @@ if {![dict size $clock_listed]} {
 }
 
 proc kind {name cell} {
+  if {[string match spare_* $name]} {
+    return [expr {[regexp {^SDF} $cell] ? "spare_flops" : "spares"}]
+  }
   if {[string match fakeram* $cell]} {
     return macros
   }
@@ -115,7 +118,7 @@ if {[lindex $lines end] eq ""} {
 if {[lindex $lines 0] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
   fail "$path: unexpected header '[lindex $lines 0]'"
 }
-set kinds {macros clock gates registers hold repair ports logic physical}
+set kinds {macros clock gates registers spare_flops hold repair ports logic spares physical}
 foreach kind $kinds {
   set count($kind) 0
   foreach part {internal switching leakage total} {
@@ -239,10 +242,12 @@ set labels {
   clock     "clock tree buffers and inverters"
   gates     "clock gates"
   registers "registers"
+  spare_flops "spare flops"
   hold      "hold buffers"
   repair    "other repair buffers"
   ports     "port buffers"
   logic     "combinational logic"
+  spares    "spare logic cells and ties"
   physical  "fill, decap and taps"
 }
 puts "Cells by kind (instances.tsv)"
@@ -264,8 +269,8 @@ puts [format "  %-36s %9s %9s %9s" group kinds report difference]
 foreach {key members} {
   macro_power_mw         {macros}
   clock_power_mw         {clock gates}
-  sequential_power_mw    {registers}
-  combinational_power_mw {hold repair ports logic physical}
+  sequential_power_mw    {registers spare_flops}
+  combinational_power_mw {hold repair ports logic spares physical}
 } {
   set power [expr {$key eq "macro_power_mw" ? $fixed : 0.0}]
   foreach kind $members {

@@ -6,10 +6,11 @@ include = ["signoff/kohuhu_ref.limits.toml", "signoff/kohuhu_ref.common.toml", "
 # sign-off is not.
 
 [vars]
+base = "build/flow"
 flow = "build/flow/metal_flip"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$base/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
@@ -18,6 +19,6 @@ figure = "power_mw"
 max = 53.0
 
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$base/6_final.odb"
 keep = ["base_layers", "placement", "pins", "outline"]
 reason = "a metal-only change: the base layers, every cell's place, the pins and the outline stay as released"

@@ -94,8 +94,8 @@ proc build_leaves {name net iterms} {
 }
 
 # The tree below one gate or stand-in: leaf buffers for its clock pins, and a driver buffer at x y on net. Leaves
-# beyond the driver's reach are shared among branch buffers at the centroids of their groups (with clock_branch_mode
-# all, every leaf of such a tree is), and a branch beyond the reach is fed through repeaters spaced along the way.
+# beyond the driver's reach are shared among branch buffers at the centroids of their groups, and a branch beyond
+# the reach is fed through repeaters spaced along the way.
 proc build_gate_tree {name net iterms x y} {
   set leaves [build_leaves $name $net $iterms]
   set driver [add_tap_buffer ${name}_driver $::clock_gate_driver $x $y {}]
@@ -113,12 +113,6 @@ proc build_gate_tree {name net iterms x y} {
     } else {
       $leaf connect $driver_net
     }
-  }
-  if {$::clock_branch_mode eq "all" && [llength $far]} {
-    set far [lmap leaf $leaves {
-      lassign [[$leaf getInst] getLocation] leaf_x leaf_y
-      list $leaf_y $leaf_x $leaf
-    }]
   }
 
   set branches 0

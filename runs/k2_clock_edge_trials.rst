@@ -1,0 +1,119 @@
+Clock edge trials K9 to K14
+===========================
+
+Release 1.3 must keep every input inside both clock trees (tree buffers and clock gates) at 60 ps or less at TT.
+Release 1.2 left 116 such pins over the bar in R7 and 255 in D4, at worst 111.6 and 218.2 ps with the routed
+parasitics. All of them were leaf-buffer inputs on the net of a gate's driver, a BUFx12 beside the gate that drove
+17 to 25 leaf buffers spread up to 94 um (R7) and 132 um (D4) away. The gates stand near their enable logic, which
+for the lane stages lies far from the registers they clock.
+
+Every trial below started from the same placed databases of each outline (spare cells and version ties in, the
+working tree just before commit 8bab1c9) and was judged at the tree stage. Edges are the placement estimates at TT
+with clock wires as M5, from the same query as the clock check's new tree figure. Power is report_power at TT with
+propagated clocks and the default activity, for comparison only; it counts every gated tree as always enabled. The
+mean is clk's arrival at its registers at SS on the tree stage's estimates, which read about 24 ps above sign-off's
+routed figure in R7.
+
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+Trial  Tree below the gates                                        Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+K9     release 1.2's: driver beside the gate drives every leaf     264.5      +5.4         +23.4/+6.5   59,906  131 (113.0)      6.10
+K10    BUFx12 branches under every leaf of a far tree, one         275.4      +7.7         +20.5/+7.3   60,257  10 (73.0)        not run
+       stand-in for the ungated registers
+K11    as K10, a stand-in for each 50 um square of ungated         276.6      +5.1         +20.8/+7.0   60,377  5 (67.2)         6.93
+       registers
+K12    BUFx6f branches for the far leaves only, repeaters every    273.0      +5.1         +27.3/+7.2   60,473  5 (67.2)         6.39
+       45 um on the way
+K13    as K12, every leaf of a far tree under a branch             276.7      +5.2         +21.6/+7.4   60,369  5 (67.2)         6.57
+K14    as K12, and branches for the tree builder's far sinks       274.0      +5.1         +18.4/+7.5   60,887  0 (59.7)         6.41
+K15    as K14 with BUFx4f LVT branches and repeaters               281.2      +5.0         +10.5/+7.3   61,522  0 (59.7)         6.23
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+
+Compact outline:
+
+=====  =========  ===========  ===========  ======  ===============  ==========
+Trial  Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)
+=====  =========  ===========  ===========  ======  ===============  ==========
+K11    291.4      +4.4         +16.0/+7.1   61,851  84 (126.6)       7.36
+K12    291.3      +4.4         +15.7/+7.3   61,850  42 (126.6)       6.99
+K13    293.5      +4.4         +16.9/+6.2   61,868  42 (126.6)       7.18
+K14    301.7      +3.1         +22.8/+7.1   61,423  1 (81.1)         7.14
+K15    305.7      +4.7         +15.5/+6.7   62,253  42 (126.6)       6.67
+=====  =========  ===========  ===========  ======  ===============  ==========
+
+K15 in the compact outline is K12 with BUFx4f LVT branches and repeaters. Two more trials of the compact outline ran
+on the placement of its first 1.3 build (D5, commit 8bab1c9), whose tree stage is the reference here:
+
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+Trial  Tree builder's far sinks                                    Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+D5     as K12, left on the tree builder's wires                    293.5      +5.0         +17.5/+6.3   63,223  45 (149.6)       7.01
+K16    tree builder told to buffer every 40 um                     292.8      +5.0         +15.9/+3.4   63,126  45 (149.5)       7.01
+K17    one BUFx12 at each group of far sinks, no repeaters         294.8      +5.0         +16.1/+6.3   61,866  15 (103.4)       7.11
+=====  ==========================================================  =========  ===========  ===========  ======  ===============  ==========
+
+Setup is the worst func slack at SS after the tree stage's repair, hold the worst at SS and FF.
+
+Leaves
+------
+
+A driver's reach of 45 um, with the leaves beyond it grouped by 40 um square, at most eight to a branch, cleared the
+leaf inputs in both outlines (K10). In K10 the one stand-in for all ungated clk registers sat at their centroid
+and drove its branches across the die, with edges of 73 ps. One stand-in for each 50 um square of those registers
+cleared it (K11).
+
+BUFx12 branches cost 1.45 mW over 115 buffers in K11, against 0.49 mW saved in the leaf buffers' internal power,
+which falls with sharper input edges. K12 keeps the leaves within the reach on the driver, puts only the far ones
+under BUFx6f branches, and feeds a branch more than 45 um away through repeaters. It gave the same edges for 0.54 mW
+less than K11. K13, with every leaf of a far tree under a branch so that a gate's registers stay one level apart at
+most, cost 0.18 mW more and gained nothing at setup or hold.
+
+Tree builder sinks
+------------------
+
+The remaining pins over 60 ps are gates and stand-ins that the tree builder reaches from its last buffers over 50
+to 100 um: the write unit's gates in the swath channel (67 ps in the block) and, in the compact outline, the write
+unit's and mask unit's gates at the west edge (up to 127 ps). K14 gives such sinks the same branches and repeaters.
+In the block this cleared every pin for 0.02 mW and 1 ps of mean arrival. In the compact outline it left one pin over
+the bar (the tree root's input, 81 ps over the 80 um from the clk pin buffer) and made clk 10 ps later. With the
+block's 24 ps between the tree stage's estimate and sign-off's routed insertion, that would be about 278 ps against
+the 275 ps limit, so commit 8bab1c9 builds K12 in the compact outline and K14 in the block.
+
+The tree builder's own buffer distance (K16) changed nothing, since the far sinks hang on the last level of its tree.
+One BUFx12 at each group of far sinks (K17) cost 1.3 ps of mean arrival but left 15 pins over the bar, up to 103 ps
+at the inputs of the new buffers, which lie up to 140 um from the tree builder's buffer that feeds them: the tree
+maps the west edge's gates to a buffer in the south-west quarter.
+
+Shared trunks
+-------------
+
+K12 feeds each far branch through repeaters of its own, 125 of them in the compact outline. Trial K18 gave the far
+leaves of a tree one BUFx12 at their centroid, fed from the driver through repeaters every 45 um, with branches only
+for the leaves beyond that buffer's reach. It ran on the placements of R8 and D5, against their own tree stages
+(K14 in the block, K12 in the compact outline):
+
+========  =========  ===========  ===========  ======  ===============  ==========
+Trial     Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)
+========  =========  ===========  ===========  ======  ===============  ==========
+R8, K14   281.8      +5.4         +19.7/+7.6   60,944  4 (61.5)         6.51
+K18       283.6      +5.3         +10.2/+4.8   61,265  0 (57.0)         6.47
+D5, K12   293.5      +5.0         +17.5/+6.3   63,223  45 (149.6)       7.01
+K18       298.2      +5.1         +10.6/+7.0   63,606  45 (149.6)       6.63
+========  =========  ===========  ===========  ======  ===============  ==========
+
+In the compact outline K18 saves 0.38 mW of clock power on this estimate but makes clk 4.7 ps later. D5's routed clk
+insertion is 273.0 ps at SS, 20.5 ps under its tree stage's 293.5 ps, so K18 would put it near 277.7 ps against the
+275 ps limit. It was not built further, and the code of K13 and K18 is not kept in the flow.
+
+Spare flops
+-----------
+
+In K10 the 96 spare flops of the block hung on the twelve ungated leaf nets of clk, up to 50 um from their spares,
+and gave those nets 157 ps edges at the registers. From K11 on each spare flop hangs on its nearest leaf net of clk,
+gated or not, 7.7 um away on average in the block and 3.9 um in the compact outline.
+
+Power
+-----
+
+Every trial draws more clock power than K9 on this estimate, 0.29 mW in K12 and 0.31 mW in K14. The release runs
+give sign-off's figures at the workload, in which the gated trees idle part of the time.
