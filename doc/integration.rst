@@ -13,8 +13,9 @@ outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each 
 over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
 fits an outline of 129.330 x 167.670 um, and the last section describes it.
 
-Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), and each stands in one
-place with the run named. Figures of earlier runs say so.
+Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), unless they name runs
+R8 and D5, the first builds of release 1.3's changes (commit 8bab1c9), which has not been released. Each figure
+stands in one place with its run named.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
@@ -245,23 +246,25 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R7 with the SPEF of the finishing stage by the clock report
+measured on the final database of run R8 with the SPEF of the finishing stage by the clock report
 (scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
 midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree
-within 0.1 ps. Skew is the latest register less the earliest.
+within 0.1 ps. Skew is the latest register less the earliest. The register counts include the 96 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run R7)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run R8)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         247.3 ps       215.4 to 284.3 ps  68.9 ps      5,679
-SS, 0.63 V, 100 C  axil_clk    258.2 ps       250.2 to 261.8 ps  11.6 ps      162
-TT, 0.70 V, 25 C   clk         196.8 ps       170.1 to 228.3 ps  58.2 ps      5,679
-TT, 0.70 V, 25 C   axil_clk    194.7 ps       188.4 to 197.7 ps  9.2 ps       162
-FF, 0.77 V, 0 C    clk         169.6 ps       145.3 to 201.4 ps  56.1 ps      5,679
-FF, 0.77 V, 0 C    axil_clk    158.1 ps       152.9 to 160.9 ps  8.0 ps       162
+SS, 0.63 V, 100 C  clk         254.0 ps       213.9 to 345.2 ps  131.2 ps     5,775
+SS, 0.63 V, 100 C  axil_clk    276.0 ps       269.2 to 281.0 ps  11.8 ps      162
+TT, 0.70 V, 25 C   clk         200.0 ps       167.8 to 271.2 ps  103.5 ps     5,775
+TT, 0.70 V, 25 C   axil_clk    207.7 ps       202.4 to 212.0 ps  9.5 ps       162
+FF, 0.77 V, 0 C    clk         170.6 ps       142.2 to 231.4 ps  89.3 ps      5,775
+FF, 0.77 V, 0 C    axil_clk    168.3 ps       163.8 to 172.4 ps  8.6 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The registers on paths between the two clocks lie 15.0 ps apart at SS and 9.1 ps at FF. Each macro's clock is gated
+The registers on paths between the two clocks lie 10.4 ps apart at SS and 7.6 ps at FF. In run R8 61 of the 257
+port registers lie more than the 44.45 ps limit from clk's mean at SS (at worst 90.4 ps), which the release build
+must bring back within it. Each macro's clock is gated
 by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is accessed.
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
@@ -404,8 +407,8 @@ The sample, square and sum registers of each lane stage are placed by script bef
 there, so they survive every later step. Each stage forms one column per lane, one register per row with bit 0 at
 the south. A column holds its registers in the order of the table, each from bit 0 up, so a bit keeps its row from
 stage to stage. Lane 0 starts at y 11.34 um and lane 1 at y 123.39 um, and the x is the same for both lanes. Sites
-are the lower-left corners of the cells, in the final database of run R2. Release 1.2's core is one site (0.054 um)
-narrower, and the table was not printed again for it.
+are the lower-left corners of the cells, in the final database of run R8, printed by ``make slice-table
+CHECK_STAGE=6_final``.
 
 =====  ==============================================================  ==========  ==========
 Stage  Registers, from the south                                       Per lane    x (um)
@@ -414,20 +417,20 @@ L0     l0_sample                                                       64       
 L1     l1_sample, l1_square                                            176         58.320
 L2     l2_sample, l2_sum, l2_square_sum                                118         64.692
 L3     l3_sample, l3_sum, l3_square_sum                                93          71.064
-L4     l4_sample, l4_sum, l4_scaled_square_sum, l4_sum_squared         113         77.490
-L5     l5_sample, l5_sum                                               75          83.862
-L6     l6_sample                                                       64          90.234
-L7     l7_sample                                                       64          98.010
-L8     l8_sample                                                       64          102.978
-L9     l9_sample, l9_square                                            176         109.350
-L10    l10_sum, l10_square_sum                                         29          115.722
+L4     l4_sample, l4_sum, l4_scaled_square_sum, l4_sum_squared         113         77.436
+L5     l5_sample, l5_sum                                               75          83.808
+L6     l6_sample                                                       64          90.180
+L7     l7_sample                                                       64          96.552
+L8     l8_sample                                                       64          102.924
+L9     l9_sample, l9_square                                            176         109.296
+L10    l10_sum, l10_square_sum                                         29          115.668
 L11    l11_sum, l11_scaled_square_sum, l11_sum_squared                 49          122.958
-L12    l12_sum                                                         11          128.466
+L12    l12_sum                                                         11          128.412
 =====  ==============================================================  ==========  ==========
 
 The two lanes hold 2,192 registers in all. The columns are spaced evenly from 4 um east of the halo of swath-buffer
 set B to a last column whose cells end 10 um inside the core's east edge. A column then steps east by sites until no
-tap cell is in its way, which moved L4 by one site and L7 and L11 by more. The sites follow from the floorplan alone
+tap cell is in its way, which moved L11 in run R8. The sites follow from the floorplan alone
 (macros, rows and taps), so the placement and the check compute them the same way, and they stay valid on any database
 with the same floorplan.
 
@@ -541,7 +544,8 @@ Compact derivative
 The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
 cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
 straps and the timing views differ, and this section gives them. Its figures come from run D4, the derivative's
-build of release 1.2, except where a figure names run D2 of release 1.1.
+build of release 1.2, except where a figure names run D2 of release 1.1 or run D5, the first build of release 1.3's
+changes.
 
 The outline is a rectangle of 129.330 x 167.670 um (21,685 um2) with the core 0.54 um inside each edge. The abstract
 blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
@@ -661,23 +665,24 @@ and early models at the three corners lies within 0.44 ps of the derivative's ow
 Clocks
 ~~~~~~
 
-The clock ports lie at x 14.412 um on the north edge (clk) and x 114.828 um on the south edge (axil_clk). The
-insertion delay is measured as the block's is, on the final database of run D4.
+The clock ports lie at x 14.412 um on the north edge (clk) and x 114.876 um on the south edge (axil_clk). The
+insertion delay is measured as the block's is, on the final database of run D5. The register counts include the
+92 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run D4)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run D5)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         248.8 ps       204.4 to 301.9 ps  97.5 ps      5,679
-SS, 0.63 V, 100 C  axil_clk    234.8 ps       226.2 to 238.1 ps  11.9 ps      162
-TT, 0.70 V, 25 C   clk         200.3 ps       161.3 to 251.0 ps  89.8 ps      5,679
-TT, 0.70 V, 25 C   axil_clk    179.0 ps       172.3 to 181.6 ps  9.3 ps       162
-FF, 0.77 V, 0 C    clk         174.2 ps       137.2 to 225.6 ps  88.4 ps      5,679
-FF, 0.77 V, 0 C    axil_clk    147.0 ps       141.3 to 149.2 ps  7.9 ps       162
+SS, 0.63 V, 100 C  clk         273.0 ps       203.8 to 341.9 ps  138.1 ps     5,771
+SS, 0.63 V, 100 C  axil_clk    282.3 ps       275.4 to 286.8 ps  11.4 ps      162
+TT, 0.70 V, 25 C   clk         217.4 ps       160.9 to 272.8 ps  112.0 ps     5,771
+TT, 0.70 V, 25 C   axil_clk    212.9 ps       207.3 to 216.6 ps  9.3 ps       162
+FF, 0.77 V, 0 C    clk         187.4 ps       136.8 to 235.9 ps  99.0 ps      5,771
+FF, 0.77 V, 0 C    axil_clk    172.9 ps       167.9 to 176.2 ps  8.2 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The port registers lie within 32.4 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
-between the two clocks are 2.1 ps apart at SS and 16.1 ps at FF, against 30 ps, since axil_clk's tree is balanced
-at those registers. The 15 ps limit between the two clock ports at the chip is the block's.
+The port registers lie within 33.6 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
+between the two clocks are 12.4 ps apart at SS and 13.5 ps at FF, against 30 ps. The 15 ps limit between the two
+clock ports at the chip is the block's.
 
 Slice placement
 ~~~~~~~~~~~~~~~

@@ -241,6 +241,33 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 62,615, 7,906
+   * - K9 to K18
+     - before 8bab1c9, 8bab1c9
+     - tree stage trials of far-leaf branches
+     - +3.1 to +7.7 (tree stage)
+     - 0
+     - +3.4 to +7.6 (FF)
+     - not run
+     - not run
+     - 59,906 to 63,606 (tree stage)
+   * - R8
+     - 8bab1c9
+     - block, release 1.3's first build from a fresh clone, whole sign-off (FAIL: clocks, goals, record)
+     - +20.1 (SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 61,898, 7,892
+   * - D5
+     - 8bab1c9
+     - compact derivative, release 1.3's first build from a fresh clone, whole sign-off (FAIL: goals, record)
+     - +21.7 (SS)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 64,293, 8,097
 
 Records
 -------
@@ -259,3 +286,6 @@ Records
 - `K1 to K8 clock tree trials <k1_clock_tree_trials.rst>`_
 - `R6 and D3 release 1.2, first build <r6_release_1_2.rst>`_
 - `H1, H2, R7 and D4: the hold stage and release 1.2 <r7_release_1_2_hold.rst>`_
+- `S1 spare cells and the version field <s1_spare_cells.rst>`_
+- `K9 to K18 clock edge trials <k2_clock_edge_trials.rst>`_
+- `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_

@@ -45,3 +45,26 @@ Spare flops
 A spare flop's clock pin is on clk from placement to the tree stage, and then on the nearest leaf net of clk, gated or
 not (see the clock edge trials, record K2). A flop with a tied clock is unclocked, and sign-off's constraint check
 failed an early run that had the clock pins open: 96 register clock pins without a clock in each mode.
+
+Cost
+----
+
+A group's cells take 1.75 um2, so the spares take 84.0 um2 in the block (1.1% of R8's 7,892 um2 of cells) and
+80.5 um2 in the compact outline (1.0% of D5's 8,097 um2). At TT they leak 0.65 uW (R8) and 0.62 uW (D5) in all, from
+sign-off's power report. Their flops' clock pins draw 0.109 mW (R8) and 0.117 mW (D5) of internal power at the
+workload, counted with the registers, and add about 1 fF each to their leaf nets.
+
+The coverage on the final databases, from ``make check-spares``:
+
+::
+
+    R8  coverage: 5921 flip-flops and clock gates, furthest u_mask_unit.read_word[73]_reg at 18.79 um, 0 beyond 20.0 um
+    D5  coverage: 5921 flip-flops and clock gates, furthest g_lane[1].u_lane.l9_square[6]_reg at 18.41 um, 0 beyond 20.0 um
+
+With CHECK_SPARES_PLANT=1 the check moved g_lane[0].u_lane.l0_sample[0]_reg, in its session only, to the core's
+point furthest from any group, and failed, on the tree stage's database of a trial build:
+
+::
+
+    coverage: 5921 flip-flops and clock gates, furthest g_lane\[0\].u_lane.l0_sample\[0\]_reg at 34.74 um from group 1, 1 beyond 20.0 um
+    FAIL: g_lane\[0\].u_lane.l0_sample\[0\]_reg lies 34.74 um from the nearest complete group, g1

@@ -7,17 +7,21 @@ on a 96-bit AXI4-Stream. It is one hard macro in ASAP7 at 1.125 GHz (889 ps), wi
 fakeram_256x64 swath buffers and one fakeram7_64x256 mask buffer. The chip carries sixteen instances.
 
 The same RTL is built in two outlines. The block's outline is 140.346 x 182.25 um, one site narrower than release 1.0's since
-the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.276 x
-167.670 um, 15.3% less die area, with the swath buffers two by two.
+the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.330 x
+167.670 um, 15.2% less die area, with the swath buffers two by two.
 
-| Block outline, run R7 | Compact derivative, run D4 |
+| Block outline, run R8 | Compact derivative, run D5 |
 |---|---|
 | ![routed layout](runs/routed.png) | ![routed layout of the compact derivative](runs/compact_routed.png) |
+| ![fixed cells and spare groups](runs/spares.png) | ![fixed cells and spare groups of the compact derivative](runs/compact_spares.png) |
 
-The pictures are the routed designs of release 1.2: on the left the swath-buffer columns on the west with the
-channel between them, the mask buffer against the second column and the two lanes east of it. On the right the swath
-buffers stand two by two at the north-west with a channel each for four dies, the mask buffer at the west and both
-lanes under the swath buffers. The placed pictures are runs/placed.png and runs/compact_placed.png.
+The pictures are the first builds of release 1.3 (commit 8bab1c9). In the block the swath-buffer columns stand on the
+west with the channel between them, the mask buffer against the second column and the two lanes east of it. In the
+compact derivative the swath buffers stand two by two at the north-west with a channel each for four dies, the mask
+buffer at the west and both lanes under the swath buffers. The lower pictures show only the cells fixed before
+detailed placement: the macros, the slice columns, the spare groups (the small blocks spread over the core and down
+each channel) and the version field's tie pairs by the register file at the south edge. The placed pictures are
+runs/placed.png and runs/compact_placed.png.
 
 ## Releases
 
@@ -26,6 +30,7 @@ lanes under the swath buffers. The placed pictures are runs/placed.png and runs/
 | 1.0 | e1cefc4 | `make signoff` | block 74cbca044614b4e425508b84454cf01e423318b4092929c8ad1422c31c895486 |
 | 1.1 | 463d96c | `make signoff` and `make signoff VARIANT=compact` | block as 1.0; compact a347e7f286eb6797dfe61a3e271bfd582844d1db423ce470892f8d2e3903d77b |
 | 1.2 | c215b54 | `make signoff` and `make signoff VARIANT=compact` | block d9a9f518da1abd41b49704f09c15bbf871f7bb17ba37c8803a7eb78a1bf7c252; compact 04b329e210c9d14eeb06d12b144da71acd467745075cd00abb4b76a0dd22805b |
+| 1.3 | not released | | |
 
 Each release builds from a checkout of its commit. A digest is that of the DEF written afresh from the final
 database, as `make check-layout` writes it. The commits after a release add its records, pictures and documents,
@@ -35,113 +40,99 @@ c215b54, which adds the hold stage; every stage up to the tree stage builds the 
 
 ## Status
 
-Release 1.2 gates the macro clocks with their chip enables, builds new clock trees, times hold at every data input
-without a driver, and adds a hold stage after the ECO stage. Its figures come from one clean checkout of commit
-c215b54, in which `make signoff` and `make signoff VARIANT=compact` ran side by side, bringing nothing forward in
-place ([record](runs/r7_release_1_2_hold.rst)). Every target of the requirements and of release 1.2 is met in both
-outlines.
+Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and branch buffers under the
+clock leaves that lie far from their gate's driver. It is not released. Its first builds, runs R8 and D5 of commit
+8bab1c9 ([record](runs/r8_release_1_3_first.rst)), give SIGNOFF FAIL in both outlines, and the release build from a
+clean checkout at the start of a session has not been made. The figures below are R8's and D5's, beside release
+1.2's (R7 and D4, commit c215b54). The layout digests of the block in flow/release_layout.sha256 are still release
+1.2's, and those of the compact outline are D5's.
 
-- Sign-off gave SIGNOFF PASS with 29 checks passed in both outlines in `make signoff`, and every own check passed
-  (18 of 18 in each), the layout digests of all four stages included. The `--record` runs on those builds wrote
-  release 1.2's figures to runs/signoff.csv, and the release runs (`signoff run signoff/kohuhu_ref.toml --release`
-  and the same for kohuhu_ref-compact.toml, with the empty pending list of c215b54) then gave SIGNOFF PASS with 29 checks passed in both
-  outlines, mutants 29 of 30 and 17 of 20.
-- Power at the workload fell by 24.7% (block, 52.5 mW) and 23.1% (compact, 54.2 mW), against the goals of 5%, and the
-  clock network's by 38.1% and 30.9%. Most of the saving is the macro clock pins, which drew their full energy at
-  every edge while the swath buffers are enabled 54% of cycles and the mask buffer 5%
-  ([analysis](runs/a1_power_analysis.rst)).
-- clk insertion at SS fell from 343.8 to 247.3 ps (block) and from 335.1 to 248.8 ps (compact), against 275 ps, with
-  every gated register two buffers below its gate ([trials](runs/k1_clock_tree_trials.rst)).
-- Hold at FF is +10.0 ps (block) and +9.9 ps (compact), against +7.9 and +8.9 ps in releases 1.0 and 1.1. The ECO
-  stage's full routing round had left +7.5 and +7.6 ps in release 1.2's first build; the hold stage buffers the
-  endpoints under the 10 ps margin and routes only their nets.
-- Hold at every input is met at FF and SS with no driver, so the integration notes put no condition on the chip's
-  driver for hold.
-- The layout repeats exactly: the tree stage of the first clean build equalled trial K8's, and the third clean build
-  (c215b54) gave the committed digests of all four stages in both outlines, the final ones taken from trials on
-  release 1.2's first build.
+Closed in R8 and D5:
 
-Open, and not in the pending list (which is empty):
+- 48 spare groups in the block and 46 in the compact outline (624 and 598 cells, about 1% of the cells), each of two
+  INV, one BUF, two NAND2, two NOR2, AOI22, OAI22, XOR2 and two scan flops, tied off by their own TIELO. Every
+  register and clock gate lies within 20 um of a complete group (at worst 18.8 um in R8 and 18.4 um in D5,
+  `make check-spares`), and sign-off's frozen check held every spare where the flow placed it
+  ([spare plan](runs/s1_spare_cells.rst)).
+- ID[15:8] comes from eight tie pairs by the register file and still reads 0x4B520102 in the testbench. The metal-only
+  trial flipped ID[8] on a copy of R8's final database: no cell added, removed, resized or moved, 9 nets rerouted
+  with no violation, and sign-off's frozen, routing and drc checks passed on it.
+- The leaf-buffer inputs that saw edges of up to 112 and 218 ps at TT behind far drivers in release 1.2 are under
+  60 ps in the compact outline and at most 63.4 ps in the block ([trials](runs/k2_clock_edge_trials.rst)).
+- Setup at SS (+20.1 and +21.7 ps), hold at FF (+9.8 ps in both), clk insertion at SS (254.0 and 273.0 ps) and the
+  static IR drop (2.02% and 1.68%) meet the targets.
+- The worst setup paths and the derivative's result-stream arc are traced, and the 0.2 to 0.9 ps move of the clock
+  latency after the hold stage is the router rewiring the clock roots, not coupling (the record says how).
 
-- A few leaf buffers see a slow edge at their input (at worst 217 ps in D4 and 116 ps in R7), behind a gate's driver
-  far from its leaves. Register clock pins stay under 27 ps. It also costs power: the derivative's 518 leaf buffers
-  draw 2.52 mW of internal power against the block's 507 at 1.94 mW, most of the 0.84 mW by which its clock network
-  exceeds the block's (input slews not tabulated).
-- The arcs are timed with a 0 ps edge at the clock ports. The integration notes give what a slower edge adds (up to
-  10.3 ps at 40 ps, run R7), for the chip to apply.
-- The derivative's result-stream setup arc keeps 30.5 ps of margin at SS, bound by the m_res_tready wire to the pop
-  logic and its enable tree (traced on D2).
-- The macro savings rest on the fakeram views, which charge a clock pin whatever its chip enable does.
+Open, each in signoff/pending with its figure:
 
-### Block outline (run R7)
+- R8's port registers on far clock leaves lie up to 90.4 ps from clk's mean at SS, against 44.45 ps (61 of 257):
+  far leaves sit a repeater and a branch behind the leaves near the gate. The fix has not been built.
+- Power at the workload is 53.03 mW (block) and 54.76 mW (compact) against the goals of 53.0 and 54.7 mW. The clock
+  network draws 5.25 and 6.11 mW, more than release 1.2's 4.90 and 5.74 mW.
+- Inputs inside the trees over 60 ps at TT: 11 in the block (leaf buffers near their driver, at most 63.4 ps) and
+  44 in the compact outline, all gates and stand-ins on the tree builder's last buffers, since the branches that
+  clear them (trial K14) cost 10 ps of clk insertion, too much against 273.0 of 275 ps.
+- The record holds release 1.2's figures, and the cell area of both outlines lies more than 2% over them.
 
-| Target (the specification's, and release 1.2's) | Limit | Measured | Run |
+### Block outline (run R8, release 1.2's R7 beside it)
+
+| Target (the specification's, and release 1.3's) | Limit | R8 | R7 |
 |---|---|---|---|
-| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | R7, sign-off bench |
-| Pass latency | 24 cycles | 20 cycles, worst position | R7, scripts/pass_latency.sh |
-| Setup slack, SS, func and scan_shift | 0, and release 1.0's +10.8 ps | +28.8 ps func, +5,542 ps scan_shift | R7, sign-off slack |
-| Hold slack, SS and FF, both modes | 0, and release 1.0's +7.9 ps at FF | +22.2 ps SS, +10.0 ps FF | R7, sign-off slack |
-| Hold at every input, FF and SS, BUFx2 and no driver | 0 | +11.8 ps FF and +22.7 ps SS with no driver, +12.9 and +23.2 ps behind BUFx2 | R7, make check-input-hold |
-| clk insertion at SS | 275 ps | 247.3 ps (TT 196.8, FF 169.6) | R7, sign-off clocks |
-| Clock skew | reported | 68.9 ps SS | R7, sign-off clocks |
-| Clock-pin slew at TT | 60 ps, 10% margin | 21.0 ps | R7, sign-off clocks |
-| Port register skew | 44.45 ps, 10% margin | 35.4 ps at worst | R7, sign-off clocks |
-| Trees' offset at crossing registers | 30 ps, 10% margin | 15.0 ps SS, 9.1 ps FF | R7, scripts/check_clocks.tcl |
-| Power, workload (goal) | 66.1 mW | 52.5 mW, 28.5 mW of it in the macros (estimate) | R7, sign-off power |
-| Clock network power | 5.55 mW (30% under 7.92) | 4.90 mW | R7, sign-off power |
-| Static IR drop at the chip's bumps | 3%, and release 1.0's 2.80% | 1.97% (13.8 mV) (estimate) | R7, sign-off ir |
-| Data slew, capacitance, fanout | Liberty's | within limits | R7, sign-off electrical |
-| Outline | about 1.3:1 | 140.346 x 182.25 um die (25,578 um2) | R7, sign-off goals |
-| Placed cells (planned) | about 50,000 | 60,128 routed, 7,714 um2, taps and fill apart | R7, sign-off placement |
-| Vt mix | SLVT 35%, LVT and SLVT only | 1.48% SLVT (891 cells), the rest LVT | R7, scripts/check_vt.tcl |
-| DRC, LVS, routing | clean | clean | R7, sign-off drc, lvs, routing |
-| Slice registers displaced | 0 | 0 of 2,192 after routing, the ECO and the hold stage | R7, scripts/check_slices.tcl |
-| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | R7, scripts/scan_shift.sh |
-| Hand-off models against the block | 1 ps | within 0.30 ps at every arc and corner | R7, make check-views |
-| Bench coverage | 90% lines, branches | 100%, 100% | R7, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | R7, sign-off mutants |
+| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
+| Setup slack, SS, func | +15 ps | +20.1 ps | +28.8 ps |
+| Hold slack at FF, both modes | +9.5 ps | +9.8 ps | +10.0 ps |
+| Hold slack at SS | 0 | +30.6 ps | +22.2 ps |
+| clk insertion at SS | 275 ps | 254.0 ps | 247.3 ps |
+| Port register skew at SS | 44.45 ps | 90.4 ps (not met) | 35.4 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 23.5 ps | 21.0 ps |
+| Tree-pin transition at TT | 60 ps | 63.4 ps, 11 pins over (not met) | 111.6 ps, 116 pins over |
+| Power, workload (goal) | 53.0 mW | 53.03 mW (not met) | 52.48 mW |
+| Clock network power | 4.90 mW | 5.25 mW (not met) | 4.90 mW |
+| Static IR drop | 2.2% | 2.02% | 1.97% |
+| Spare groups, coverage | 20 um | 48 groups, 18.8 um at worst | none |
+| Routed cells, cell area | about 50,000 | 61,898, 7,892 um2 | 60,128, 7,714 um2 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| DRC, LVS, routing | clean | clean | clean |
 
-### Compact derivative (run D4)
+### Compact derivative (run D5, release 1.2's D4 beside it)
 
-| Target (the specification's, and release 1.2's) | Limit | Measured | Run |
+| Target (the specification's, and release 1.3's) | Limit | D5 | D4 |
 |---|---|---|---|
-| Die area (the derivative's goal) | 22,500 um2 | 21,676 um2: die 129.276 x 167.670 um | D4, sign-off goals |
-| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | D4, sign-off bench |
-| Pass latency | 24 cycles | 20 cycles, worst position | D4, scripts/pass_latency.sh |
-| Setup slack, SS, func and scan_shift | 0, and release 1.1's +8.6 ps | +15.7 ps func, +5,534 ps scan_shift | D4, sign-off slack |
-| Hold slack, SS and FF, both modes | 0, and release 1.1's +8.9 ps at FF | +22.3 ps SS, +9.9 ps FF | D4, sign-off slack |
-| Hold at every input, FF and SS, BUFx2 and no driver | 0 | +11.3 ps FF and +21.2 ps SS with no driver, +12.9 and +37.4 ps behind BUFx2 | D4, make check-input-hold |
-| clk insertion at SS | 275 ps | 248.8 ps (TT 200.3, FF 174.2) | D4, sign-off clocks |
-| Clock skew | reported | 97.5 ps SS | D4, sign-off clocks |
-| Clock-pin slew at TT | 60 ps, 10% margin | 26.9 ps | D4, sign-off clocks |
-| Port register skew | 44.45 ps, 10% margin | 32.4 ps at worst | D4, sign-off clocks |
-| Trees' offset at crossing registers | 30 ps, 10% margin | 2.1 ps SS, 16.1 ps FF | D4, scripts/check_clocks.tcl |
-| Power, workload (goal) | 66.9 mW | 54.2 mW, 28.5 mW of it in the macros (estimate) | D4, sign-off power |
-| Clock network power | 5.81 mW (30% under 8.30) | 5.74 mW | D4, sign-off power |
-| Static IR drop at the chip's bumps | 3%, and release 1.1's 2.06% | 1.79% (12.5 mV) (estimate) | D4, sign-off ir |
-| Data slew, capacitance, fanout | Liberty's | within limits | D4, sign-off electrical |
-| Placed cells (planned) | about 50,000 | 62,615 routed, 7,906 um2, 71.1% utilization after routing | D4, sign-off placement |
-| Vt mix | SLVT 35%, LVT and SLVT only | 1.65% SLVT (1,034 cells), the rest LVT | D4, scripts/check_vt.tcl |
-| DRC, LVS, routing | clean | clean | D4, sign-off drc, lvs, routing |
-| Slice registers displaced | 0 | 0 of 2,192 after routing, the ECO and the hold stage | D4, scripts/check_slices.tcl |
-| Scan chains | 16, clocks unmixed | 16 chains, 5,841 flops, all shift | D4, scripts/scan_shift.sh |
-| Hand-off models against the block | 1 ps | within 0.44 ps at every arc and corner | D4, make check-views |
-| Bench coverage | 90% lines, branches | 100%, 100% | D4, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | D4, sign-off mutants |
+| Die area (the derivative's goal) | 22,500 um2 | 21,685 um2 | 21,676 um2 |
+| Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
+| Setup slack, SS, func | +15 ps | +21.7 ps | +15.7 ps |
+| Hold slack at FF, both modes | +9.5 ps | +9.8 ps | +9.9 ps |
+| Hold slack at SS | 0 | +23.8 ps | +22.3 ps |
+| clk insertion at SS | 275 ps | 273.0 ps | 248.8 ps |
+| Port register skew at SS | 44.45 ps | 33.6 ps | 32.4 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 22.8 ps | 26.9 ps |
+| Tree-pin transition at TT | 60 ps | 158.4 ps, 44 pins over (not met) | 218.2 ps, 255 pins over |
+| Power, workload (goal) | 54.7 mW | 54.76 mW (not met) | 54.19 mW |
+| Clock network power | 5.74 mW | 6.11 mW (not met) | 5.74 mW |
+| Static IR drop | 2.2% | 1.68% | 1.79% |
+| Spare groups, coverage | 20 um | 46 groups, 18.4 um at worst | none |
+| Routed cells, cell area | about 50,000 | 64,293, 8,097 um2 | 62,615, 7,906 um2 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| DRC, LVS, routing | clean | clean | clean |
 
 ### Power
 
 Sign-off's power at the workload (TT), in mW, by its groups, from scripts/power_report.tcl on each run's sign-off
 folder.
 
-| Group | Release 1.0 (R4) | 1.2 block (R7) | Release 1.1 compact (D2) | 1.2 compact (D4) |
-|---|---|---|---|---|
-| Macros, with the specification's 14.0 mW | 42.43 | 28.48 | 42.45 | 28.49 |
-| Clock network | 7.92 | 4.90 | 8.30 | 5.74 |
-| Registers | 9.21 | 9.21 | 9.21 | 9.21 |
-| Combinational | 10.09 | 9.89 | 10.46 | 10.75 |
-| Total | 69.65 | 52.48 | 70.42 | 54.19 |
-| Leakage, within the groups | 1.24 | 1.25 | 1.24 | 1.25 |
+| Group | Release 1.0 (R4) | 1.2 block (R7) | 1.3 block (R8) | Release 1.1 compact (D2) | 1.2 compact (D4) | 1.3 compact (D5) |
+|---|---|---|---|---|---|---|
+| Macros, with the specification's 14.0 mW | 42.43 | 28.48 | 28.48 | 42.45 | 28.49 | 28.49 |
+| Clock network | 7.92 | 4.90 | 5.25 | 8.30 | 5.74 | 6.11 |
+| Registers, spare flops included | 9.21 | 9.21 | 9.33 | 9.21 | 9.21 | 9.31 |
+| Combinational | 10.09 | 9.89 | 9.97 | 10.46 | 10.75 | 10.85 |
+| Total | 69.65 | 52.48 | 53.03 | 70.42 | 54.19 | 54.76 |
+| Leakage, within the groups | 1.24 | 1.25 | 1.26 | 1.24 | 1.25 | 1.26 |
+
+The spare flops draw 0.109 mW (R8) and 0.117 mW (D5) of internal power from their clock pins. The spare cells leak
+0.65 uW (R8) and 0.62 uW (D5) at TT in all, and their 84 and 80 um2 of cells are about 1.1% and 1.0% of the cell
+area.
 
 Figures that rest on the fakeram views (macro timing, power, IR drop) are estimates, since those views are typical
 only. The IR drop is fed at the points where the chip's bump array lands on the block's M9 straps, as the
@@ -168,8 +159,15 @@ block by over 1 ps.
 `make signoff` (or `make signoff VARIANT=compact`) builds every stage, runs the whole sign-off under
 signoff/kohuhu_ref.toml (or signoff/kohuhu_ref-compact.toml) and the project's own checks (scan shift, four-state
 simulation, slice placement, pass latency, Vt mix, floorplan, clock trees, feed points, the hand-off views, hold at
-every input behind the stated BUFx2 and behind no driver, the layout digests and the power breakdown). In run R7 the
+every input behind the stated BUFx2 and behind no driver, the spare cells, the layout digests and the power
+breakdown). In run R7 the
 build took 7,028 s, sign-off 811 s and the own checks about 20 minutes. Both can run at once from one checkout.
+`make check-spares` counts the spare cells by kind, checks their ties and clock pins, and measures the 20 um
+coverage of every register and clock gate. `make metal-flip` makes the metal-only trial on a copy of the block's
+final database and runs sign-off's frozen, routing and drc checks on it with signoff/kohuhu_ref-metal_flip.toml.
+`make trace-paths` traces the worst setup paths, `make slice-table` prints the integration notes' slice columns,
+`make clock-parasitics` compares the clock nets, their extraction and the clock latency of two stages, and
+`make fixed-picture` draws the cells fixed before detailed placement, the spare groups among them.
 `make check-layout` holds the DEFs of an outline's placed, detail-placed, tree-stage and final databases to the
 digests of its release build in flow/release_layout.sha256 or flow/release_layout_compact.sha256, so that a change to
 the shared flow cannot move a released layout unnoticed. scripts/power_report.tcl splits a sign-off run's power by
@@ -179,7 +177,7 @@ port's worst path passes a fakeram macro.
 
 The test command is `make ci`: the model checks, sign-off's function checks (lock, design, bench, coverage, mutants),
 the pass-latency measurement, the four-state simulation, and for both outlines the flow through global placement with
-its released digest, its floorplan and slice checks and sign-off's early run.
+its released digest, its floorplan, slice and spare checks and sign-off's early run.
 
 ## Layout of the repository
 
