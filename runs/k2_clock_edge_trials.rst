@@ -105,6 +105,27 @@ In the compact outline K18 saves 0.38 mW of clock power on this estimate but mak
 insertion is 273.0 ps at SS, 20.5 ps under its tree stage's 293.5 ps, so K18 would put it near 277.7 ps against the
 275 ps limit. It was not built further, and the code of K13 and K18 is not kept in the flow.
 
+Port registers
+--------------
+
+R8 failed sign-off's port-register skew: 61 of 257 port registers more than 44.45 ps from clk's mean at SS, at worst
+g_lane[1].u_lane.l1_square[111]_reg at 90.4 ps. The tree stage's estimate shows the same: a query of the port
+registers' clock arrival on R8's tree stage (inputs' fan-out endpoints and outputs' fan-in start points, clock gates
+left out) gave 61 over the limit and 93.0 ps at worst, at the same register. Trial K19 kept every leaf that clocks
+a port register on its gate's driver, whatever its distance (26 such far leaves in the block):
+
+=====  =========  ===========  ===========  ======  ===============  ==========  =========================
+Trial  Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)  Port registers over 44.45
+=====  =========  ===========  ===========  ======  ===============  ==========  =========================
+R8     281.8      +5.4         +19.7/+7.6   60,944  4 (61.5)         6.51        61 (93.0 ps)
+K19    281.3      +5.0         +10.5/+6.5   61,008  27 (72.3)        6.48        57 (63.8 ps)
+=====  =========  ===========  ===========  ======  ===============  ==========  =========================
+
+The lane-1 L1 registers stay late on the driver's long wires alone, so the far leaves are not the whole cause: those
+registers lie over 100 um from their gate. K19 is not in the flow. Bringing the port registers within the limit is
+the first open item of release 1.3, and the next trials would move the L1 gates' drivers toward their columns or
+hang late port registers on earlier taps, as the channel taps already do for the tile stream's registers.
+
 Spare flops
 -----------
 

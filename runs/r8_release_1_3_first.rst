@@ -142,10 +142,21 @@ Frozen counted 0 cells added, removed, resized or moved and 9 nets rerouted: the
 open net and 7 neighbours whose wiring the router changed, as it changes clock roots in the hold stage. The drc deck
 ran on 57 of the die's 285 windows, as in every sign-off run of this block.
 
+Own checks
+----------
+
+The own checks of ``make signoff`` passed 15 of 17 in both outlines (D5's were run by hand, the same steps, after its
+``make signoff`` shell had been stopped during sign-off). Both failed the clock check on the tree edges above and the
+layout digests, which still held release 1.2's. Scan shift (16 chains, 5,841 flops, no spare on a chain), the
+four-state simulations, the slice checks after routing, the ECO, the hold stage and on the final database (0 of
+2,192 displaced), the spare check, pass latency, Vt mix, floorplan, feed points, hand-off views, input hold and the
+power breakdown passed in both.
+
 Layout digests
 --------------
 
-The compact outline's digests in flow/release_layout_compact.sha256 are D5's. With spare_channel_pitch set to 26 um
+The digests in flow/release_layout.sha256 and flow/release_layout_compact.sha256 are R8's and D5's, recorded with
+``make record-layout`` on their builds. With spare_channel_pitch set to 26 um
 in FLOW_OVERRIDES, the compact outline's global placement differs from them and the check fails:
 
 ::

@@ -44,8 +44,8 @@ Release 1.3 adds spare cells and a metal-programmable version field in both outl
 clock leaves that lie far from their gate's driver. It is not released. Its first builds, runs R8 and D5 of commit
 8bab1c9 ([record](runs/r8_release_1_3_first.rst)), give SIGNOFF FAIL in both outlines, and the release build from a
 clean checkout at the start of a session has not been made. The figures below are R8's and D5's, beside release
-1.2's (R7 and D4, commit c215b54). The layout digests of the block in flow/release_layout.sha256 are still release
-1.2's, and those of the compact outline are D5's.
+1.2's (R7 and D4, commit c215b54). The layout digests in flow/release_layout.sha256 and
+flow/release_layout_compact.sha256 are R8's and D5's, and the release build must repeat them or record its own.
 
 Closed in R8 and D5:
 
