@@ -121,10 +121,12 @@ R8     281.8      +5.4         +19.7/+7.6   60,944  4 (61.5)         6.51       
 K19    281.3      +5.0         +10.5/+6.5   61,008  27 (72.3)        6.48        57 (63.8 ps)
 =====  =========  ===========  ===========  ======  ===============  ==========  =========================
 
-The lane-1 L1 registers stay late on the driver's long wires alone, so the far leaves are not the whole cause: those
-registers lie over 100 um from their gate. K19 is not in the flow. Bringing the port registers within the limit is
-the first open item of release 1.3, and the next trials would move the L1 gates' drivers toward their columns or
-hang late port registers on earlier taps, as the channel taps already do for the tile stream's registers.
+The far leaves are not the whole cause. The lane-1 L1 gate itself is one of the tree builder's far sinks: its clock
+pin hangs 114 um from the buffer that the tree builder gave it, at the south edge, and K14's branch reaches it
+through two repeaters, which the tree builder did not balance. K19 is not in the flow. Bringing the port registers
+within the limit is the first open item of release 1.3. The next trials would leave the gates of port registers out
+of the far-sink branches, or hang late port registers on earlier taps, as the channel taps already do for the tile
+stream's registers.
 
 Spare flops
 -----------

@@ -16,10 +16,12 @@ Neither run is signed off:
     SIGNOFF FAIL kohuhu_ref-compact (not signed off): 28 passed; failed: goals, record
 
 - R8's port registers are not within 5% of the period of clk's mean: 61 of 257 lie over 44.45 ps from it at SS, at
-  worst g_lane[1].u_lane.l1_square[111]_reg at 90.4 ps. They are far leaves of the lane-1 L1 gate's tree and sit
-  behind a repeater and a branch buffer that the leaves nearer the gate do not have. K12's branches keep the near
-  leaves on the driver, and that gap between the leaves of one gate is what moves these registers. D5 passed, at
-  33.6 ps.
+  worst g_lane[1].u_lane.l1_square[111]_reg at 90.4 ps. Its clock passes the tree builder's buffer at the south
+  edge (81.3, 2.7 um), two repeaters and a branch of the block's far-sink branches to the lane-1 L1 gate at (67.6,
+  116.6 um), then the gate's driver, a repeater, a branch and a leaf to the register at (58.3, 170.6 um). The tree
+  builder had balanced its trees before these five branch buffers were added. Trial K19 (record K2) kept the far
+  leaves of port registers on their drivers and still left the worst at 63.8 ps at the tree stage, so the far-sink
+  branch in front of the gate is the larger part. D5, which has no far-sink branches, passed at 33.6 ps.
 - Power at the workload is 53.026 mW (R8) against the goal of 53.0 mW, and 54.761 mW (D5) against 54.7 mW. The clock
   network drew 5.245 and 6.113 mW against release 1.2's 4.90 and 5.74 mW, the spare flops' clock pins 0.109 and
   0.117 mW.
