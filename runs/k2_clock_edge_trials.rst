@@ -1,4 +1,4 @@
-Clock edge trials K9 to K14
+Clock edge trials K9 to K20
 ===========================
 
 Release 1.3 must keep every input inside both clock trees (tree buffers and clock gates) at 60 ps or less at TT.
@@ -119,14 +119,18 @@ Trial  Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW) 
 =====  =========  ===========  ===========  ======  ===============  ==========  =========================
 R8     281.8      +5.4         +19.7/+7.6   60,944  4 (61.5)         6.51        61 (93.0 ps)
 K19    281.3      +5.0         +10.5/+6.5   61,008  27 (72.3)        6.48        57 (63.8 ps)
+K20    280.4      +5.4         +12.0/+4.6   61,132  23 (167.9)       6.43        7 (79.5 ps)
 =====  =========  ===========  ===========  ======  ===============  ==========  =========================
+
+K20 is R8's tree without the far-sink branches of K14 (clock_far_sink_branches 0, as in the compact outline).
 
 The far leaves are not the whole cause. The lane-1 L1 gate itself is one of the tree builder's far sinks: its clock
 pin hangs 114 um from the buffer that the tree builder gave it, at the south edge, and K14's branch reaches it
-through two repeaters, which the tree builder did not balance. K19 is not in the flow. Bringing the port registers
-within the limit is the first open item of release 1.3. The next trials would leave the gates of port registers out
-of the far-sink branches, or hang late port registers on earlier taps, as the channel taps already do for the tile
-stream's registers.
+through two repeaters, which the tree builder did not balance. Without those branches (K20) only 7 port registers stay over the limit,
+the far leaves of K19's kind, but 23 tree pins go back over 60 ps, up to 168 ps at the mask unit's gates. K19 and
+K20 are not in the flow. Bringing the port registers within the limit is the first open item of release 1.3. The
+next trial would combine K19 with far-sink branches that skip the gates of port registers, or hang late port
+registers on earlier taps, as the channel taps already do for the tile stream's registers.
 
 Spare flops
 -----------

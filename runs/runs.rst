@@ -241,9 +241,9 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 62,615, 7,906
-   * - K9 to K18
+   * - K9 to K20
      - before 8bab1c9, 8bab1c9
-     - tree stage trials of far-leaf branches
+     - tree stage trials of far-leaf branches and port registers
      - +3.1 to +7.7 (tree stage)
      - 0
      - +3.4 to +7.6 (FF)
@@ -287,5 +287,5 @@ Records
 - `R6 and D3 release 1.2, first build <r6_release_1_2.rst>`_
 - `H1, H2, R7 and D4: the hold stage and release 1.2 <r7_release_1_2_hold.rst>`_
 - `S1 spare cells and the version field <s1_spare_cells.rst>`_
-- `K9 to K18 clock edge trials <k2_clock_edge_trials.rst>`_
+- `K9 to K20 clock edge trials <k2_clock_edge_trials.rst>`_
 - `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_

@@ -69,7 +69,8 @@ Open, each in signoff/pending with its figure:
 - R8's port registers lie up to 90.4 ps from clk's mean at SS, against 44.45 ps (61 of 257), lane-1 L1 registers.
   Their gate hangs 114 um from the tree builder's buffer that feeds it, behind a far-sink branch and two repeaters,
   and the registers 63 um from the gate behind another repeater and branch. Keeping their leaves on the gate's
-  driver (trial K19) brought the worst to 63.8 ps at the tree stage, not enough, and no fix has been built.
+  driver (trial K19) brought the worst to 63.8 ps at the tree stage, and leaving out the far-sink branches (K20)
+  left 7 over at 79.5 ps. No fix has been built.
 - Power at the workload is 53.03 mW (block) and 54.76 mW (compact) against the goals of 53.0 and 54.7 mW. The clock
   network draws 5.25 and 6.11 mW, more than release 1.2's 4.90 and 5.74 mW.
 - Inputs inside the trees over 60 ps at TT: 11 in the block (leaf buffers near their driver, at most 63.4 ps) and
