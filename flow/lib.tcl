@@ -58,6 +58,54 @@ proc report_stage_timing {name} {
   }
 }
 
+# CLOCK LATENCY
+# The latency at a clock pin is taken midway between its early and late rising arrival.
+proc latency {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    return 0.0
+  }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Data inputs and outputs of a register, without its scan pins.
+proc data_pins {inst direction} {
+  lmap pin [get_pins -of_objects $inst -filter "direction == $direction"] {
+    if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] in {SI SE}} continue
+    set pin
+  }
+}
+
+# The registers on paths between clk and axil_clk, from each register's clock, cell and clock pin (dicts by name):
+# {clk_count clk_mean axil_clk_count axil_clk_mean} of their latency. Every axil_clk register is searched both ways,
+# since that domain is the smaller one.
+proc crossing_latency {domains cells clock_pins} {
+  set crossing {}
+  dict for {name clock} $domains {
+    if {$clock ne "axil_clk"} continue
+    set inst [dict get $cells $name]
+    set found {}
+    lappend found {*}[get_fanin -to [data_pins $inst input] -startpoints_only -only_cells -flat -trace_arcs enabled]
+    lappend found {*}[get_fanout -from [data_pins $inst output] -endpoints_only -only_cells -flat -trace_arcs enabled]
+    foreach other $found {
+      set other_name [get_full_name $other]
+      if {[dict exists $domains $other_name] && [dict get $domains $other_name] eq "clk"} {
+        dict set crossing $other_name clk
+        dict set crossing $name axil_clk
+      }
+    }
+  }
+  set times {clk {} axil_clk {}}
+  dict for {name clock} $crossing {
+    dict lappend times $clock [latency [dict get $clock_pins $name]]
+  }
+  list [llength [dict get $times clk]] [mean [dict get $times clk]] [llength [dict get $times axil_clk]] \
+    [mean [dict get $times axil_clk]]
+}
+
 # VERSION FIELD
 # The tie pairs of ID[15:8], one pair a bit, from the register file's version_tie instances.
 proc is_version_tie {inst} {

@@ -222,26 +222,6 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Latency at a clock pin is taken midway between its early and late rising arrival.
-proc latency {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}
-
-proc mean {values} {
-  if {![llength $values]} {
-    return 0.0
-  }
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Data inputs and outputs of a register, without its scan pins.
-proc data_pins {inst direction} {
-  lmap pin [get_pins -of_objects $inst -filter "direction == $direction"] {
-    if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] in {SI SE}} continue
-    set pin
-  }
-}
-
 # LATENCY, CROSSINGS AND MACROS
 # In scan shift OpenSTA passes no edge through a clock gate whose test enable is held at 1, so these are measured
 # in the functional mode alone.
@@ -271,32 +251,7 @@ if {$mode eq "func"} {
   }
 
   # CROSSING REGISTERS
-  # Every axil_clk register is searched both ways, since that domain is the smaller one.
-  set crossing {}
-  foreach name [array names domain] {
-    if {$domain($name) ne "axil_clk"} continue
-    set inst $register_cell($name)
-    set found {}
-    lappend found {*}[get_fanin -to [data_pins $inst input] -startpoints_only -only_cells -flat -trace_arcs enabled]
-    lappend found {*}[get_fanout -from [data_pins $inst output] -endpoints_only -only_cells -flat -trace_arcs enabled]
-    foreach other $found {
-      set other_name [get_full_name $other]
-      if {[info exists domain($other_name)] && $domain($other_name) eq "clk"} {
-        dict set crossing $other_name clk
-        dict set crossing $name axil_clk
-      }
-    }
-  }
-  set core_times {}
-  set register_times {}
-  dict for {name clock} $crossing {
-    if {$clock eq "clk"} {
-      lappend core_times [latency $clock_pin($name)]
-    } else {
-      lappend register_times [latency $clock_pin($name)]
-    }
-  }
-  dict set figures crossing [list [llength $core_times] [mean $core_times] [llength $register_times] [mean $register_times]]
+  dict set figures crossing [crossing_latency [array get domain] [array get register_cell] [array get clock_pin]]
 
   # MACRO CLOCK PINS
   foreach macro [lsort -dictionary [dict keys $macros]] {

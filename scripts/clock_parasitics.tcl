@@ -480,24 +480,6 @@ dict set figures unannotated [list nets [dict size $unannotated] clock $unannota
 # LATENCY
 # As in check_clocks: midway between the early and late rising arrival at the register clock pins, macros and
 # clock gates left out.
-proc latency {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}
-
-proc mean {values} {
-  if {![llength $values]} {
-    return 0.0
-  }
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-proc data_pins {inst direction} {
-  lmap pin [get_pins -of_objects $inst -filter "direction == $direction"] {
-    if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] in {SI SE}} continue
-    set pin
-  }
-}
-
 set macros {}
 foreach master $macro_masters {
   foreach inst [get_cells -filter "ref_name == $master" *] {
@@ -527,34 +509,11 @@ foreach clock {clk axil_clk} {
 dict set figures pins $pins
 
 # CROSSING REGISTERS
-set crossing {}
-foreach name [array names domain] {
-  if {$domain($name) ne "axil_clk"} continue
-  set inst $register_cell($name)
-  set found {}
-  lappend found {*}[get_fanin -to [data_pins $inst input] -startpoints_only -only_cells -flat -trace_arcs enabled]
-  lappend found {*}[get_fanout -from [data_pins $inst output] -endpoints_only -only_cells -flat -trace_arcs enabled]
-  foreach other $found {
-    set other_name [get_full_name $other]
-    if {[info exists domain($other_name)] && $domain($other_name) eq "clk"} {
-      dict set crossing $other_name clk
-      dict set crossing $name axil_clk
-    }
-  }
-}
-set core_times {}
-set register_times {}
-dict for {name clock} $crossing {
-  if {$clock eq "clk"} {
-    lappend core_times [latency $clock_pin($name)]
-  } else {
-    lappend register_times [latency $clock_pin($name)]
-  }
-}
-if {![llength $core_times] || ![llength $register_times]} {
+set crossing [crossing_latency [array get domain] [array get register_cell] [array get clock_pin]]
+if {[lindex $crossing 0] == 0 || [lindex $crossing 2] == 0} {
   error "no crossing register"
 }
-dict set figures crossing [list [llength $core_times] [mean $core_times] [llength $register_times] [mean $register_times]]
+dict set figures crossing $crossing
 
 set file [open $work/$::env(CHECK_NAME).figures w]
 puts $file $figures
