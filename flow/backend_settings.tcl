@@ -14,9 +14,12 @@ set clock_branch_buffer BUFx6f_ASAP7_75t_SL
 if {![info exists clock_far_sink_branches]} {
   set clock_far_sink_branches 1     ;# branches for the tree builder's sinks beyond the reach, 0 in a variant
 }
+set clock_repeater_delay 22         ;# ps at SS, a branch or repeater buffer with its wire
 set clock_gate_stand_in BUFx4f_ASAP7_75t_L
 set clock_stand_in_side 50          ;# um, square whose ungated registers share a stand-in
-set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
+# A leaf drives at most 16 registers within 20 um. BUFx4f took the block's clock power at the workload from 5.25 to
+# 4.62 mW at the tree stage (trial K24), with its registers' clock edges at 33.8 ps at TT at worst.
+set clock_leaf_buffer BUFx4f_ASAP7_75t_SL
 set clock_leaf_size 16              ;# registers on one leaf buffer
 set clock_leaf_side 20              ;# um, square from which one leaf takes its registers
 set clock_tap_buffer BUFx4f_ASAP7_75t_L

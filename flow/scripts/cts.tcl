@@ -125,11 +125,30 @@ proc build_gate_tree {name net iterms x y} {
   return [list [llength $leaves] $branches $repeaters [um $farthest]]
 }
 
-# A branch buffer at branch_x branch_y for the given pins, fed from net at x y through repeaters spaced evenly where
-# the branch lies beyond the driver reach. Returns the repeater count.
+# Where a branch for the given pins goes when fed from x y: from their centroid branch_x branch_y toward x y, as far
+# as its reach still takes its farthest pin, and the buffers on the way, the branch included. Returns {x y buffers}.
+proc branch_plan {x y branch_x branch_y pins} {
+  set reach [dbu $::clock_driver_reach]
+  set radius 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set radius [expr {max($radius, abs($pin_x - $branch_x) + abs($pin_y - $branch_y))}]
+  }
+  set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+  if {$distance > 0} {
+    set share [expr {min(1.0, max(0, $reach - $radius) / double($distance))}]
+    set branch_x [expr {round($branch_x + ($x - $branch_x) * $share)}]
+    set branch_y [expr {round($branch_y + ($y - $branch_y) * $share)}]
+  }
+  set steps [expr {int(ceil((abs($branch_x - $x) + abs($branch_y - $y)) / double($reach)))}]
+  list $branch_x $branch_y [expr {max(1, $steps)}]
+}
+
+# A branch buffer for the given pins, placed by branch_plan and fed from net at x y through repeaters spaced evenly
+# where the branch lies beyond the driver reach. Returns the repeater count.
 proc feed_branch {name net x y branch_x branch_y pins} {
+  lassign [branch_plan $x $y $branch_x $branch_y $pins] branch_x branch_y steps
   set branch [add_tap_buffer $name $::clock_branch_buffer $branch_x $branch_y $pins]
-  set steps [expr {int(ceil((abs($branch_x - $x) + abs($branch_y - $y)) / double([dbu $::clock_driver_reach])))}]
   for {set step 1} {$step < $steps} {incr step} {
     set repeater [add_tap_buffer ${name}_repeater_$step $::clock_branch_buffer \
       [expr {$x + ($branch_x - $x) * $step / $steps}] [expr {$y + ($branch_y - $y) * $step / $steps}] {}]
@@ -137,7 +156,7 @@ proc feed_branch {name net x y branch_x branch_y pins} {
     set net [[$repeater findITerm Y] getNet]
   }
   [$branch findITerm A] connect $net
-  return [expr {max(0, $steps - 1)}]
+  return [expr {$steps - 1}]
 }
 
 # A clock buffer at the core's edge next to a pin, to be legalised.
@@ -264,42 +283,6 @@ foreach port {clk axil_clk} {
 }
 puts "gated trees: $gate_index gates"
 
-# TREES
-clock_tree_synthesis -clk_nets {clk_root axil_clk_root clk_macro} \
-  -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-
-# FAR SINKS OF THE TREES
-# The tree builder's last buffers reach gates and stand-ins up to 100 um away, with edges up to 126 ps at TT in the
-# compact outline. Sinks beyond the driver reach get a branch buffer for each group, fed through repeaters where the
-# group lies beyond the reach too.
-set reach [dbu $clock_driver_reach]
-set far_index 0
-foreach inst [$block getInsts] {
-  if {!$clock_far_sink_branches || ![string match clkbuf_* [$inst getName]]} continue
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  lassign [$inst getLocation] x y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
-      lappend far [list $sink_y $sink_x $iterm]
-    }
-  }
-  foreach group [grid_groups $far $clock_branch_side $clock_branch_size] {
-    lassign $group branch_x branch_y pins
-    feed_branch clock_reach_$far_index $net $x $y $branch_x $branch_y $pins
-    incr far_index
-  }
-}
-puts "tree sinks beyond the reach: $far_index branches"
-detailed_placement
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Clock arrival at a pin of the tree at one corner, in ps.
 proc clock_arrival {pin clock corner} {
   sta::worst_slack_cmd max
@@ -310,29 +293,179 @@ proc clock_arrival {pin clock corner} {
   expr {[dict get $arrivals $clock $corner] * 1e12}
 }
 
-# TAPS
-# Every buffer output of the clk tree is a candidate tap, with its arrival at both corners.
-set taps {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
-        [$inst getName] eq "clk_macro_buffer"} continue
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The buffers of a clock port's tree, root first, down to its gates and other sinks and past none whose name matches
+# a pattern of skip. The macro tree is left out.
+proc clock_tree_buffers {port {skip {}}} {
+  set buffers {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+          $name eq "clk_macro_buffer" || [matches_any $name $skip]} continue
+      lappend buffers $inst
+      lappend pending [[$inst getFirstOutput] getNet]
+    }
+  }
+  return $buffers
+}
+
+# TREES
+clock_tree_synthesis -clk_nets {clk_root axil_clk_root clk_macro} \
+  -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# FAR SINKS OF THE TREES
+# The tree builder's last buffers reach gates and stand-ins up to 140 um away, with edges up to 158 ps at TT. Sinks
+# beyond the driver reach get a branch buffer for each group, fed through repeaters where the group lies beyond the
+# reach too. Fed from the last buffer, the repeaters and branch made a lane gate's registers 76 ps later than the
+# mean in run R8, past the port registers' limit. So each group's branch is fed from the tree's buffer that brings
+# the group's registers to the mean arrival of the clock's registers at SS, counting clock_repeater_delay for each
+# buffer on the way, within channel_clock_tolerance, and the nearest such buffer. The delays are then measured, and
+# a group whose miss is over the tolerance is fed again from the buffer that the measured delays choose.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reach [dbu $clock_driver_reach]
+set tree_taps {}
+foreach port {clk axil_clk} {
+  foreach inst [clock_tree_buffers $port *_gate_buffer] {
     set output [$inst getFirstOutput]
-    set pin [$inst getName]/[[$output getMTerm] getName]
-    set arrivals [dict create slow [clock_arrival $pin clk slow] fast [clock_arrival $pin clk fast]]
-    lappend taps [list $pin [$output getNet] $arrivals {*}[$inst getLocation]]
-    lappend pending [$output getNet]
+    set arrival [clock_arrival [$inst getName]/[[$output getMTerm] getName] $port slow]
+    if {$arrival ne ""} {
+      dict lappend tree_taps $port [list $inst [$output getNet] $arrival {*}[$inst getLocation]]
+    }
   }
 }
 
+# Mean delay at SS from a sink of the tree builder to the clock pins of the registers below it.
+proc subtree_delay {iterm clock} {
+  set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set start [clock_arrival $sink $clock slow]
+  set delays {}
+  set pending [list [[$iterm getInst] getFirstOutput]]
+  while {[llength $pending]} {
+    set output [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [[$load getMTerm] getName] in {A CLK}} {
+        lappend pending [$inst getFirstOutput]
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        set arrival [clock_arrival [$inst getName]/CLK $clock slow]
+        if {$arrival ne ""} {
+          lappend delays [expr {$arrival - $start}]
+        }
+      }
+    }
+  }
+  expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 0.0}
+}
+
+set far_groups {}
+dict for {port taps} $tree_taps {
+  set mean [mean_clock_arrival $port slow]
+  foreach tap $taps {
+    lassign $tap inst net arrival x y
+    if {!$clock_far_sink_branches || ![string match clkbuf_* [$inst getName]]} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+        lappend far [list $sink_y $sink_x $iterm]
+      }
+    }
+    foreach group [grid_groups $far $clock_branch_side $clock_branch_size] {
+      set pins [lindex $group 2]
+      set subtree [expr {[tcl::mathop::+ {*}[lmap pin $pins { subtree_delay $pin $port }]] / [llength $pins]}]
+      lappend far_groups [list $port [expr {$mean - $subtree}] {*}$group]
+    }
+  }
+}
+
+# The tree buffer that brings a group to its target with the given delay for each buffer on the way:
+# {inst net x y arrival steps}.
+proc far_group_tap {port target branch_x branch_y pins delay} {
+  set best ""
+  foreach tap [dict get $::tree_taps $port] {
+    lassign $tap inst net arrival x y
+    lassign [branch_plan $x $y $branch_x $branch_y $pins] plan_x plan_y steps
+    set miss [expr {abs($arrival + $steps * $delay - $target)}]
+    set distance [expr {abs($plan_x - $x) + abs($plan_y - $y)}]
+    set cost [expr {$miss > $::channel_clock_tolerance ? 1e12 * $miss + $distance : $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $inst $net $x $y $arrival $steps]
+    }
+  }
+  lrange $best 1 end
+}
+
+proc remove_branch {name} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_buffer [$inst getName]] || [string match ${name}_repeater_*_buffer [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set far_index 0
+set far_branches {}
+foreach group $far_groups {
+  lassign $group port target branch_x branch_y pins
+  set delay $clock_repeater_delay
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [far_group_tap $port $target $branch_x $branch_y $pins $delay] inst net x y arrival steps
+    if {$round} {
+      remove_branch clock_reach_$far_index
+    }
+    feed_branch clock_reach_$far_index $net $x $y $branch_x $branch_y $pins
+    estimate_parasitics -placement
+    set sink [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]
+    set reached [clock_arrival $sink $port slow]
+    puts [format "clock_reach_%d round %d: %s at %.1f ps, %d buffers, target %.1f ps at SS, %s at %.1f ps" \
+      $far_index $round [$inst getName] $arrival $steps $target $sink $reached]
+    if {abs($reached - $target) <= $channel_clock_tolerance} break
+    set delay [expr {($reached - $arrival) / double($steps)}]
+  }
+  incr far_index
+}
+puts "tree sinks beyond the reach: $far_index branches"
+detailed_placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TAPS
+# Every buffer output of the clk tree is a candidate tap, with its arrival at both corners.
+set taps {}
+foreach inst [clock_tree_buffers clk] {
+  set output [$inst getFirstOutput]
+  set pin [$inst getName]/[[$output getMTerm] getName]
+  set arrivals [dict create slow [clock_arrival $pin clk slow] fast [clock_arrival $pin clk fast]]
+  lappend taps [list $pin [$output getNet] $arrivals {*}[$inst getLocation]]
+}
+
 # Each entry {driver sink target x y} hangs on the tap nearest its driver buffer among those whose arrival plus the
-# driver's own delay meets the target at the corner within the tolerance. Wire and driver delay are
-# measured and the tap chosen again, three rounds. The choice can swing between rounds, so the round with the
-# smallest worst miss is kept.
+# driver's own delay meets the target at the corner within the tolerance, taps within the driver reach first. Wire
+# and driver delay are measured and the tap chosen again, three rounds. The choice can swing between rounds, so the
+# round with the smallest worst miss is kept. A tap beyond the reach measured a long wire's delay that no near tap
+# has, and sent the compact outline's channel taps 71 ps off in trial K21.
 proc hang_on_taps {entries corner tolerance} {
   set delays [lmap entry $entries { expr {25.0} }]
   set best_round {}
@@ -347,7 +480,8 @@ proc hang_on_taps {entries corner tolerance} {
         if {$arrival eq ""} continue
         set miss [expr {abs($arrival + $delay - $target)}]
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        set cost [expr {$miss > $tolerance ? 1e12 * $miss + $distance : $distance}]
+        set cost [expr {($distance > [dbu $::clock_driver_reach] ? 1e18 : 0) +
+          ($miss > $tolerance ? 1e12 * $miss : 0) + $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $pin $net $arrival]
         }

@@ -23,6 +23,9 @@ set slice_ceiling swath
 set slice_edge_gap 4.32
 
 # CLOCK TREE
-# Branches for the tree builder's far sinks took the mean clk arrival at the tree stage from 291.3 to 301.7 ps here,
-# too close to the 275 ps insertion limit after routing, so the far gates keep their direct wires.
+# Branches for the tree builder's far sinks took the mean clk arrival at the tree stage from 291.3 to 301.7 ps here
+# (trial K14), too close to the 275 ps insertion limit after routing. Fed from the tree buffer that meets the
+# registers' mean (K22), the write unit's registers at the west edge came 49 ps after the mean at the tree stage,
+# where run D5's port registers stood up to 60 ps before it and passed routed. So the far gates keep their direct
+# wires.
 set clock_far_sink_branches 0
