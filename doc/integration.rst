@@ -14,7 +14,8 @@ over the whole outline, so nothing of the chip is routed across an instance. A c
 fits an outline of 129.330 x 167.670 um, and the last section describes it.
 
 Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), unless they name runs
-R8 and D5, the first builds of release 1.3's changes (commit 8bab1c9), which has not been released. Each figure
+R8 and D5, the first builds of release 1.3's changes (commit 8bab1c9), or R9 and D6, its second builds (commit
+77d3697); release 1.3 has not been released. Each figure
 stands in one place with its run named.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
@@ -246,25 +247,24 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R8 with the SPEF of the finishing stage by the clock report
+measured on the final database of run R9 with the SPEF of the finishing stage by the clock report
 (scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
 midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree
 within 0.1 ps. Skew is the latest register less the earliest. The register counts include the 96 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run R8)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run R9)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         254.0 ps       213.9 to 345.2 ps  131.2 ps     5,775
-SS, 0.63 V, 100 C  axil_clk    276.0 ps       269.2 to 281.0 ps  11.8 ps      162
-TT, 0.70 V, 25 C   clk         200.0 ps       167.8 to 271.2 ps  103.5 ps     5,775
-TT, 0.70 V, 25 C   axil_clk    207.7 ps       202.4 to 212.0 ps  9.5 ps       162
-FF, 0.77 V, 0 C    clk         170.6 ps       142.2 to 231.4 ps  89.3 ps      5,775
-FF, 0.77 V, 0 C    axil_clk    168.3 ps       163.8 to 172.4 ps  8.6 ps       162
+SS, 0.63 V, 100 C  clk         242.8 ps       209.4 to 282.2 ps  72.8 ps      5,775
+SS, 0.63 V, 100 C  axil_clk    261.8 ps       254.6 to 267.1 ps  12.5 ps      162
+TT, 0.70 V, 25 C   clk         190.5 ps       165.1 to 219.7 ps  54.6 ps      5,775
+TT, 0.70 V, 25 C   axil_clk    197.2 ps       191.7 to 201.1 ps  9.4 ps       162
+FF, 0.77 V, 0 C    clk         162.0 ps       140.5 to 187.6 ps  47.1 ps      5,775
+FF, 0.77 V, 0 C    axil_clk    159.9 ps       155.5 to 163.4 ps  8.0 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The registers on paths between the two clocks lie 10.4 ps apart at SS and 7.6 ps at FF. In run R8 61 of the 257
-port registers lie more than the 44.45 ps limit from clk's mean at SS (at worst 90.4 ps), which the release build
-must bring back within it. Each macro's clock is gated
+The registers on paths between the two clocks lie 15.2 ps apart at SS and 3.4 ps at FF. In run R9 the port
+registers lie within 39.2 ps of clk's mean at SS, against the 44.45 ps limit. Each macro's clock is gated
 by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is accessed.
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
@@ -646,7 +646,8 @@ Result stream       400 of 889  setup   m_res_tready        431.5      30.5     
 Register interface  980 of      setup   s_axil_arvalid      233.2      537.8      134.7      636.3
 \                   1,778               (SS), wvalid (FF)
 \                               hold    s_axil_wdata[10]    -42.0      34.0       -19.3      11.3
-                                        (SS), araddr[4] (FF)
+                                        (SS), araddr[4]
+                                        (FF)
 \                               output  s_axil_rdata[30]    208.7      562.3      106.4      664.6
                                         (SS), irq (FF)
 Core reset          490 of 889  setup   rst_n               188.4      183.6      103.8      268.2
@@ -666,22 +667,22 @@ Clocks
 ~~~~~~
 
 The clock ports lie at x 14.412 um on the north edge (clk) and x 114.876 um on the south edge (axil_clk). The
-insertion delay is measured as the block's is, on the final database of run D5. The register counts include the
+insertion delay is measured as the block's is, on the final database of run D6. The register counts include the
 92 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run D5)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run D6)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
-SS, 0.63 V, 100 C  clk         273.0 ps       203.8 to 341.9 ps  138.1 ps     5,771
-SS, 0.63 V, 100 C  axil_clk    282.3 ps       275.4 to 286.8 ps  11.4 ps      162
-TT, 0.70 V, 25 C   clk         217.4 ps       160.9 to 272.8 ps  112.0 ps     5,771
-TT, 0.70 V, 25 C   axil_clk    212.9 ps       207.3 to 216.6 ps  9.3 ps       162
-FF, 0.77 V, 0 C    clk         187.4 ps       136.8 to 235.9 ps  99.0 ps      5,771
-FF, 0.77 V, 0 C    axil_clk    172.9 ps       167.9 to 176.2 ps  8.2 ps       162
+SS, 0.63 V, 100 C  clk         269.2 ps       204.6 to 335.5 ps  130.9 ps     5,771
+SS, 0.63 V, 100 C  axil_clk    268.5 ps       259.9 to 274.3 ps  14.4 ps      162
+TT, 0.70 V, 25 C   clk         214.4 ps       161.5 to 269.1 ps  107.6 ps     5,771
+TT, 0.70 V, 25 C   axil_clk    202.8 ps       196.1 to 207.5 ps  11.5 ps      162
+FF, 0.77 V, 0 C    clk         184.8 ps       137.3 to 234.1 ps  96.9 ps      5,771
+FF, 0.77 V, 0 C    axil_clk    165.0 ps       159.3 to 169.1 ps  9.9 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The port registers lie within 33.6 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
-between the two clocks are 12.4 ps apart at SS and 13.5 ps at FF, against 30 ps. The 15 ps limit between the two
+The port registers lie within 34.6 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
+between the two clocks are 7.9 ps apart at SS and 15.6 ps at FF, against 30 ps. The 15 ps limit between the two
 clock ports at the chip is the block's.
 
 Slice placement

@@ -237,9 +237,16 @@ number of buffers below its port:
 
 - A BUFx12 at each clock pin, held in place, drives the trunk, and the tree builder builds only the trees from those
   buffers to the clock gates, from BUFx12 buffers sized for M5 wires in clusters of at most 12 sinks within 20 um.
-- Each clock gate drives one BUFx12 beside it, and that driver one BUFx6f leaf for each group of at most 16
-  registers within a 20 um square. Every gated register is therefore exactly two buffers below its gate.
-- The 57 registers on the clock ports themselves get the same two levels behind a BUFx4f that stands in for a gate.
+- Each clock gate drives one BUFx12 beside it, and that driver one BUFx4f leaf for each group of at most 16
+  registers within a 20 um square. Leaves more than 45 um from the driver hang, up to eight from a 40 um square, on
+  a BUFx6f branch placed as near the driver as its own 45 um reach allows, with BUFx6f repeaters on the way where it
+  still lies beyond the driver's reach. A gated register is two buffers below its gate, or three or more behind a
+  branch.
+- The registers on the clock ports themselves get the same levels behind a BUFx4f that stands in for a gate, one
+  for each 50 um square of them.
+- In the block, a gate or stand-in that the tree builder reaches from more than 45 um away hangs on a branch of its
+  own, fed from the tree buffer that brings its registers to the clock's mean arrival at SS. The compact outline
+  keeps the tree builder's wires to those sinks.
 - Each macro has a clock gate at its clock pin, opened by the macro's chip enable, with a BUFx12 after it, since the
   gate alone is too weak for the 25 fF pin. The nine gates hang on a tree of their own from a second BUFx12 at the
   clk pin, about 60 ps ahead of the registers that drive the macro inputs at FF, so that those inputs meet their

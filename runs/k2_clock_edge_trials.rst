@@ -1,4 +1,4 @@
-Clock edge trials K9 to K20
+Clock edge trials K9 to K25
 ===========================
 
 Release 1.3 must keep every input inside both clock trees (tree buffers and clock gates) at 60 ps or less at TT.
@@ -144,3 +144,67 @@ Power
 
 Every trial draws more clock power than K9 on this estimate, 0.29 mW in K12 and 0.31 mW in K14. The release runs
 give sign-off's figures at the workload, in which the gated trees idle part of the time.
+
+Feeds, branch places and leaf buffers (K21 to K25)
+--------------------------------------------------
+
+K21 to K25 ran on the placements of R8 and D5 (commit df22a6d's flow with the changes named), against those runs'
+own tree stages. Power here is report_power at TT with propagated clocks, placement estimates and the workload's
+activity from R8's or D5's sign-off run, for comparison only: on R8 and D5 it read a clock network of 5.44 and
+6.09 mW where sign-off's routed figure is 5.245 and 6.113 mW. Total is the Liberty part, without the
+specification's fixed 14.0 mW. Port registers are a query of the clk registers that an input other than the clock,
+scan and test ports reaches, or that reach an output other than scan_out, and their clock arrival at SS against
+the mean of all clk registers. It counts 228 of them where sign-off counts 257 (block) and 255 (compact), read 55
+over 44.45 ps on R8's tree stage where sign-off counted 61 routed, and 59 on D5's where sign-off counted none
+routed (D5's worst routed was 33.6 ps). It ranks trials of one outline and predicts no sign-off figure. Mean is
+the same query's mean clk arrival at SS, 0.1 to 0.2 ps off the figures of the tables above.
+
+- K21: each branch buffer stands as far from its group's centroid toward its feed as its 45 um reach still takes
+  the farthest pin of the group, so that a branch 45 to 90 um away needs no repeater. The far sinks of the tree
+  builder are fed from the tree buffer whose arrival at SS, plus 22 ps for each buffer on the way, meets the
+  arrival of the buffer that the tree builder gave them.
+- K22: as K21, with the target of each far group the clock's register mean less the delay from the group's sinks
+  to their registers, and one more choice of the feed from the measured delays where the first misses by more than
+  10 ps. The channel taps choose among taps within the 45 um reach first: in K21 a tap beyond it measured a long
+  wire's delay and sent the compact outline's channel taps 71 ps off.
+- K23: K22 with the compact outline's far gates left on the tree builder's wires, as in D5.
+- K24 and K25: K22 (block) and K23 (compact) with BUFx4f SLVT leaf buffers in place of BUFx6f.
+
+Block, R8's placement:
+
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+Trial  Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)  Total (mW)  Port registers over 44.45
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+R8     282.0      +5.4         +19.7/+7.6   60,944  4 (61.5)         5.44        39.2        55 (+76.9 ps)
+K21    270.2      +5.4         +27.0/+6.9   59,932  0 (56.3)         5.25        38.9        0 (-30.1 to +24.2 ps)
+K22    270.5      +5.4         +24.8/+6.7   59,959  0 (56.3)         5.25        38.9        0 (-30.5 to +21.8 ps)
+K24    272.6      +5.2         +25.1/+7.2   60,013  0 (57.8)         4.62        38.3        0 (-31.6 to +25.6 ps)
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+
+Compact outline, D5's placement:
+
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+Trial  Mean (ps)  Setup (ps)   Hold SS/FF   Cells   Pins over 60 ps  Clock (mW)  Total (mW)  Port registers over 44.45
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+D5     293.4      +5.0         +17.5/+6.3   63,223  45 (149.6)       6.09        40.6        59 (-59.8 ps)
+K21    284.9      +2.8         +14.1/+7.9   61,634  9 (181.5)        5.98        40.3        134 (+71.1 ps)
+K22    274.6      +4.7         +25.6/+7.3   61,714  8 (78.6)         5.98        40.3        111 (+48.9 ps)
+K23    287.6      +4.3         +13.6/+8.0   62,995  45 (149.6)       5.91        40.4        5 (-54.0 ps)
+K25    289.6      +5.0         +10.4/+8.0   63,081  45 (148.9)       5.29        39.8        5 (-54.4 ps)
+=====  =========  ===========  ===========  ======  ===============  ==========  ==========  ==========================
+
+Placing the branches toward their feed cut the repeaters under far leaves from 53 to 2 in the block and from 124 to
+56 in the compact outline, and with them about 11 ps of the block's mean and 4 to 6 ps of the compact outline's.
+In the block the far-sink feeds brought the lane-1 L1 gate and the write unit's gates, which R8 clocked up to 77 ps
+after the mean through two repeaters, to within 10 ps of their targets, and no port register stays over the limit
+on this query. K21's target, the arrival of the tree builder's buffer, left the write unit's gates 14 ps late;
+K22's target from the register mean brought them within 8 ps.
+
+In the compact outline the far-sink feeds leave the tree builder's west-edge gates and stand-ins fed from the root
+levels, but their registers then stand up to 49 ps after the mean (K22), where D5's stood up to 60 ps before it and
+passed routed: the query cannot say which side routing moves them to, so K23 and K25 keep D5's direct wires, and the
+compact outline's far gates stay over the 60 ps bar (45 pins, 148.9 ps at worst in K25).
+
+BUFx4f leaves save 0.62 to 0.63 mW of clock power at the workload on this estimate in either outline and cost 2 ps of mean
+arrival; the registers' clock edges are 33.8 ps (K24) and 28.6 ps (K25) at TT at worst, against the 54 ps bar. The
+flow of commit 77d3697 builds K24 in the block and K25 in the compact outline; runs R9 and D6 are its first builds.

@@ -268,6 +268,33 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 64,293, 8,097
+   * - K21 to K25
+     - df22a6d with the changes of 77d3697
+     - tree stage trials of branch places, far-sink feeds and leaf buffers on R8's and D5's placements
+     - +2.8 to +5.4 (tree stage)
+     - 0
+     - +6.7 to +8.0 (FF)
+     - not run
+     - not run
+     - 59,932 to 63,081 (tree stage)
+   * - R9
+     - 77d3697
+     - block, release 1.3's second build from a fresh clone, whole sign-off (FAIL only on three pending rows with nothing left to cover)
+     - +28.1 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 60,732, 7,787
+   * - D6
+     - 77d3697
+     - compact derivative, release 1.3's second build from a fresh clone, whole sign-off (FAIL on the power pending row with nothing left to cover; record open at 2.02% cell area)
+     - +25.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 64,143, 8,065
 
 Records
 -------
@@ -287,5 +314,6 @@ Records
 - `R6 and D3 release 1.2, first build <r6_release_1_2.rst>`_
 - `H1, H2, R7 and D4: the hold stage and release 1.2 <r7_release_1_2_hold.rst>`_
 - `S1 spare cells and the version field <s1_spare_cells.rst>`_
-- `K9 to K20 clock edge trials <k2_clock_edge_trials.rst>`_
+- `K9 to K25 clock edge trials <k2_clock_edge_trials.rst>`_
 - `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_
+- `R9 and D6 release 1.3, second build <r9_release_1_3_second.rst>`_

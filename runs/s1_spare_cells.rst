@@ -36,7 +36,7 @@ Figure                             Block (R8)      Compact (D5)
 Groups                             48              46
 Spare cells                        624             598
 Lattice targets                    42              38
-Row samples, furthest from a group 18.7 um         18.8 um
+Row samples, furthest from group   18.7 um         18.8 um
 =================================  ==============  ==============
 
 Spare flops
@@ -52,7 +52,8 @@ Cost
 A group's cells take 1.75 um2, so the spares take 84.0 um2 in the block (1.1% of R8's 7,892 um2 of cells) and
 80.5 um2 in the compact outline (1.0% of D5's 8,097 um2). At TT they leak 0.65 uW (R8) and 0.62 uW (D5) in all, from
 sign-off's power report. Their flops' clock pins draw 0.109 mW (R8) and 0.117 mW (D5) of internal power at the
-workload, counted with the registers, and add about 1 fF each to their leaf nets.
+workload, counted with the registers, and add about 1 fF each to their leaf nets; in the second builds R9 and D6,
+whose placement is R8's and D5's, 0.109 and 0.116 mW.
 
 The coverage on the final databases, from ``make check-spares``:
 

@@ -10,12 +10,13 @@ The same RTL is built in two outlines. The block's outline is 140.346 x 182.25 u
 the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.330 x
 167.670 um, 15.2% less die area, with the swath buffers two by two.
 
-| Block outline, run R8 | Compact derivative, run D5 |
+| Block outline, run R9 | Compact derivative, run D6 |
 |---|---|
 | ![routed layout](runs/routed.png) | ![routed layout of the compact derivative](runs/compact_routed.png) |
 | ![fixed cells and spare groups](runs/spares.png) | ![fixed cells and spare groups of the compact derivative](runs/compact_spares.png) |
 
-The pictures are the first builds of release 1.3 (commit 8bab1c9). In the block the swath-buffer columns stand on the
+The routed pictures are the second builds of release 1.3 (runs R9 and D6, commit 77d3697), the lower ones its first
+builds (R8 and D5, commit 8bab1c9), which place every cell the same. In the block the swath-buffer columns stand on the
 west with the channel between them, the mask buffer against the second column and the two lanes east of it. In the
 compact derivative the swath buffers stand two by two at the north-west with a channel each for four dies, the mask
 buffer at the west and both lanes under the swath buffers. The lower pictures show only the cells fixed before
@@ -40,82 +41,83 @@ c215b54, which adds the hold stage; every stage up to the tree stage builds the 
 
 ## Status
 
-Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and branch buffers under the
-clock leaves that lie far from their gate's driver. It is not released. Its first builds, runs R8 and D5 of commit
-8bab1c9 ([record](runs/r8_release_1_3_first.rst)), give SIGNOFF FAIL in both outlines, and the release build from a
-clean checkout at the start of a session has not been made. The figures below are R8's and D5's, beside release
-1.2's (R7 and D4, commit c215b54). The layout digests in flow/release_layout.sha256 and
-flow/release_layout_compact.sha256 are R8's and D5's, and the release build must repeat them or record its own.
+Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and reworks the clock trees
+under far gates and leaves. It is not released: the release build from a clean checkout at the start of a session,
+its `--record` and both `--release` runs have not been made. The figures below are from its second builds, runs R9
+and D6 of commit 77d3697 ([record](runs/r9_release_1_3_second.rst)), beside release 1.2's (R7 and D4, commit
+c215b54). Every check of sign-off passed in R9, and every check but the record in D6, whose cell area lies 2.02%
+over release 1.2's. Both runs still ended SIGNOFF FAIL, on the pending rows that their commit listed for the
+failures of R8 and D5 (the port registers, power and record) and that now had nothing to cover. Those rows are gone from
+signoff/pending, apart from the compact outline's record, which the release build's `--record` renews. The layout
+digests in flow/release_layout.sha256 and flow/release_layout_compact.sha256 are R9's and D6's.
 
-Closed in R8 and D5:
+Closed in R9 and D6:
 
 - 48 spare groups in the block and 46 in the compact outline (624 and 598 cells, about 1% of the cells), each of two
   INV, one BUF, two NAND2, two NOR2, AOI22, OAI22, XOR2 and two scan flops, tied off by their own TIELO. Every
-  register and clock gate lies within 20 um of a complete group (at worst 18.8 um in R8 and 18.4 um in D5,
+  register and clock gate lies within 20 um of a complete group (at worst 18.8 um in R9 and 18.4 um in D6,
   `make check-spares`), and sign-off's frozen check held every spare where the flow placed it
   ([spare plan](runs/s1_spare_cells.rst)).
 - ID[15:8] comes from eight tie pairs by the register file and still reads 0x4B520102 in the testbench. The metal-only
   trial flipped ID[8] on a copy of R8's final database: no cell added, removed, resized or moved, 9 nets rerouted
   with no violation, and sign-off's frozen, routing and drc checks passed on it.
-- The leaf-buffer inputs that saw edges of up to 112 and 218 ps at TT behind far drivers in release 1.2 are under
-  60 ps in the compact outline and at most 63.4 ps in the block ([trials](runs/k2_clock_edge_trials.rst)).
-- Setup at SS (+20.1 and +21.7 ps), hold at FF (+9.8 ps in both), clk insertion at SS (254.0 and 273.0 ps) and the
-  static IR drop (2.02% and 1.68%) meet the targets.
-- The worst setup paths and the derivative's result-stream arc are traced, and the 0.2 to 0.9 ps move of the clock
-  latency after the hold stage is the router rewiring the clock roots, not coupling (the record says how).
+- Port registers within 39.2 ps (block) and 34.6 ps (compact) of clk's mean at SS, against 44.45 ps: the block's far
+  gates are now fed from the tree buffer that brings their registers to the mean, where R8's lay up to 90.4 ps off.
+- Power at the workload 52.02 mW (block) and 53.90 mW (compact), under the goals of 53.0 and 54.7 mW and under
+  release 1.2's 52.48 and 54.19 mW; the clock networks draw 4.40 and 5.27 mW, under release 1.2's 4.90 and 5.74 mW,
+  with BUFx4f leaves and branches placed toward their feed ([trials K21 to K25](runs/k2_clock_edge_trials.rst)).
+- Setup at SS (+28.1 and +25.5 ps), hold at FF (+10.0 and +9.7 ps), clk insertion at SS (242.8 and 269.2 ps) and the
+  static IR drop (1.97% and 1.67%) meet the targets.
+- The worst setup paths and the derivative's result-stream arc are traced (on R8 and D5), and the 0.2 to 0.9 ps move
+  of the clock latency after the hold stage is the router rewiring the clock roots, not coupling (the record of R8
+  and D5 says how).
 
 Open, each in signoff/pending with its figure:
 
-- R8's port registers lie up to 90.4 ps from clk's mean at SS, against 44.45 ps (61 of 257), lane-1 L1 registers.
-  Their gate hangs 114 um from the tree builder's buffer that feeds it, behind a far-sink branch and two repeaters,
-  and the registers 63 um from the gate behind another repeater and branch. Keeping their leaves on the gate's
-  driver (trial K19) brought the worst to 63.8 ps at the tree stage, and leaving out the far-sink branches (K20)
-  left 7 over at 79.5 ps. No fix has been built.
-- Power at the workload is 53.03 mW (block) and 54.76 mW (compact) against the goals of 53.0 and 54.7 mW. The clock
-  network draws 5.25 and 6.11 mW, more than release 1.2's 4.90 and 5.74 mW.
-- Inputs inside the trees over 60 ps at TT: 11 in the block (leaf buffers near their driver, at most 63.4 ps) and
-  44 in the compact outline, all gates and stand-ins on the tree builder's last buffers, since the branches that
-  clear them (trial K14) cost 10 ps of clk insertion, too much against 273.0 of 275 ps.
-- The record holds release 1.2's figures, and the cell area of both outlines lies more than 2% over them.
+- Inputs inside the trees over 60 ps at TT: 3 in the block (leaf buffers on one gate's driver, at most 61.3 ps, none
+  over on the tree stage's estimate) and 44 in the compact outline (at most 133.5 ps), all gates and stand-ins that
+  the tree builder reaches from its last buffers at the west edge. Four trials of the compact outline's far sinks
+  (K14, K16, K17, K22) each left pins over or moved clk or its port registers too far.
+- D6's cell area lies 2.02% over the recorded release 1.2 figure; the release build records 1.3's figures.
 
-### Block outline (run R8, release 1.2's R7 beside it)
+### Block outline (run R9, release 1.2's R7 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | R8 | R7 |
+| Target (the specification's, and release 1.3's) | Limit | R9 | R7 |
 |---|---|---|---|
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
-| Setup slack, SS, func | +15 ps | +20.1 ps | +28.8 ps |
-| Hold slack at FF, both modes | +9.5 ps | +9.8 ps | +10.0 ps |
-| Hold slack at SS | 0 | +30.6 ps | +22.2 ps |
-| clk insertion at SS | 275 ps | 254.0 ps | 247.3 ps |
-| Port register skew at SS | 44.45 ps | 90.4 ps (not met) | 35.4 ps |
-| Clock-pin slew at TT | 60 ps, 10% margin | 23.5 ps | 21.0 ps |
-| Tree-pin transition at TT | 60 ps | 63.4 ps, 11 pins over (not met) | 111.6 ps, 116 pins over |
-| Power, workload (goal) | 53.0 mW | 53.03 mW (not met) | 52.48 mW |
-| Clock network power | 4.90 mW | 5.25 mW (not met) | 4.90 mW |
-| Static IR drop | 2.2% | 2.02% | 1.97% |
+| Setup slack, SS, func | +15 ps | +28.1 ps | +28.8 ps |
+| Hold slack at FF, both modes | +9.5 ps | +10.0 ps | +10.0 ps |
+| Hold slack at SS | 0 | +15.2 ps | +22.2 ps |
+| clk insertion at SS | 275 ps | 242.8 ps | 247.3 ps |
+| Port register skew at SS | 44.45 ps | 39.2 ps | 35.4 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 31.3 ps | 21.0 ps |
+| Tree-pin transition at TT | 60 ps | 61.3 ps, 3 pins over (not met) | 111.6 ps, 116 pins over |
+| Power, workload (goal) | 53.0 mW | 52.02 mW | 52.48 mW |
+| Clock network power | 4.90 mW | 4.40 mW | 4.90 mW |
+| Static IR drop | 2.2% | 1.97% | 1.97% |
 | Spare groups, coverage | 20 um | 48 groups, 18.8 um at worst | none |
-| Routed cells, cell area | about 50,000 | 61,898, 7,892 um2 | 60,128, 7,714 um2 |
+| Routed cells, cell area | about 50,000 | 60,732, 7,787 um2 | 60,128, 7,714 um2 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | DRC, LVS, routing | clean | clean | clean |
 
-### Compact derivative (run D5, release 1.2's D4 beside it)
+### Compact derivative (run D6, release 1.2's D4 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | D5 | D4 |
+| Target (the specification's, and release 1.3's) | Limit | D6 | D4 |
 |---|---|---|---|
 | Die area (the derivative's goal) | 22,500 um2 | 21,685 um2 | 21,676 um2 |
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
-| Setup slack, SS, func | +15 ps | +21.7 ps | +15.7 ps |
-| Hold slack at FF, both modes | +9.5 ps | +9.8 ps | +9.9 ps |
-| Hold slack at SS | 0 | +23.8 ps | +22.3 ps |
-| clk insertion at SS | 275 ps | 273.0 ps | 248.8 ps |
-| Port register skew at SS | 44.45 ps | 33.6 ps | 32.4 ps |
-| Clock-pin slew at TT | 60 ps, 10% margin | 22.8 ps | 26.9 ps |
-| Tree-pin transition at TT | 60 ps | 158.4 ps, 44 pins over (not met) | 218.2 ps, 255 pins over |
-| Power, workload (goal) | 54.7 mW | 54.76 mW (not met) | 54.19 mW |
-| Clock network power | 5.74 mW | 6.11 mW (not met) | 5.74 mW |
-| Static IR drop | 2.2% | 1.68% | 1.79% |
+| Setup slack, SS, func | +15 ps | +25.5 ps | +15.7 ps |
+| Hold slack at FF, both modes | +9.5 ps | +9.7 ps | +9.9 ps |
+| Hold slack at SS | 0 | +25.8 ps | +22.3 ps |
+| clk insertion at SS | 275 ps | 269.2 ps | 248.8 ps |
+| Port register skew at SS | 44.45 ps | 34.6 ps | 32.4 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 34.8 ps | 26.9 ps |
+| Tree-pin transition at TT | 60 ps | 133.5 ps, 44 pins over (not met) | 218.2 ps, 255 pins over |
+| Power, workload (goal) | 54.7 mW | 53.90 mW | 54.19 mW |
+| Clock network power | 5.74 mW | 5.27 mW | 5.74 mW |
+| Static IR drop | 2.2% | 1.67% | 1.79% |
 | Spare groups, coverage | 20 um | 46 groups, 18.4 um at worst | none |
-| Routed cells, cell area | about 50,000 | 64,293, 8,097 um2 | 62,615, 7,906 um2 |
+| Routed cells, cell area | about 50,000 | 64,143, 8,065 um2 | 62,615, 7,906 um2 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | DRC, LVS, routing | clean | clean | clean |
 
@@ -124,14 +126,14 @@ Open, each in signoff/pending with its figure:
 Sign-off's power at the workload (TT), in mW, by its groups, from scripts/power_report.tcl on each run's sign-off
 folder.
 
-| Group | Release 1.0 (R4) | 1.2 block (R7) | 1.3 block (R8) | Release 1.1 compact (D2) | 1.2 compact (D4) | 1.3 compact (D5) |
+| Group | Release 1.0 (R4) | 1.2 block (R7) | 1.3 block (R9) | Release 1.1 compact (D2) | 1.2 compact (D4) | 1.3 compact (D6) |
 |---|---|---|---|---|---|---|
 | Macros, with the specification's 14.0 mW | 42.43 | 28.48 | 28.48 | 42.45 | 28.49 | 28.49 |
-| Clock network | 7.92 | 4.90 | 5.25 | 8.30 | 5.74 | 6.11 |
-| Registers, spare flops included | 9.21 | 9.21 | 9.33 | 9.21 | 9.21 | 9.31 |
-| Combinational | 10.09 | 9.89 | 9.97 | 10.46 | 10.75 | 10.85 |
-| Total | 69.65 | 52.48 | 53.03 | 70.42 | 54.19 | 54.76 |
-| Leakage, within the groups | 1.24 | 1.25 | 1.26 | 1.24 | 1.25 | 1.26 |
+| Clock network | 7.92 | 4.90 | 4.40 | 8.30 | 5.74 | 5.27 |
+| Registers, spare flops included | 9.21 | 9.21 | 9.34 | 9.21 | 9.21 | 9.31 |
+| Combinational | 10.09 | 9.89 | 9.80 | 10.46 | 10.75 | 10.84 |
+| Total | 69.65 | 52.48 | 52.02 | 70.42 | 54.19 | 53.90 |
+| Leakage, within the groups | 1.24 | 1.25 | 1.25 | 1.24 | 1.25 | 1.25 |
 
 The spare flops draw 0.109 mW (R8) and 0.117 mW (D5) of internal power from their clock pins. The spare cells leak
 0.65 uW (R8) and 0.62 uW (D5) at TT in all, and their 84 and 80 um2 of cells are about 1.1% and 1.0% of the cell
