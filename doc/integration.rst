@@ -510,7 +510,8 @@ placed side by side by the read logic, tie-high to the west. The bit's net is on
 other cell's output net is open. The read logic takes the eight nets as signals. The cells of bit N are
 u_register_file.g_version[N].u_version_tie.u_tie_high and .u_tie_low, the bit's net is u_register_file.version[N],
 and the open net is u_register_file.g_version[N].u_version_tie.low or .high. The sites are the lower-left corner of
-the tie-high cell, from the block's run R8 and the compact outline's run D5.
+the tie-high cell, from the block's run R8 and the compact outline's run D5; the pairs are fixed at global placement,
+which runs R9 and D6 repeat with the same layout digest.
 
 =====  ======  ==================  ===============  ================  =================
 Bit    ID bit  Bit net on          Open net         Site, block (um)  Site, compact (um)

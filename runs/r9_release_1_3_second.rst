@@ -79,3 +79,56 @@ R9's and D6's digests into flow/release_layout.sha256 and flow/release_layout_co
 
 The build took 7,121 s (R9) and 7,435 s (D6) to the hand-off views and sign-off 1,019 s and 928 s, the two runs
 sharing the machine.
+
+Worst setup paths
+-----------------
+
+``make trace-paths CHECK_STAGE=6_final CHECK_SPEF=build/flow/11_finish.spef`` (and the same with VARIANT=compact)
+traced the five worst func paths at SS of each outline on R9's and D6's final databases, one for each endpoint, as
+in the record of R8 and D5:
+
+=====  =========================================  =========================================  ======  ======  =====  ======  =======  =======
+Run    Start                                      End                                        Slack   Stages  Cells  Wires   Launch   Capture
+=====  =========================================  =========================================  ======  ======  =====  ======  =======  =======
+R9     g_lane[1] l5_count[3]                      g_lane[1] l6_deviation[21]/D               +28.1   23      773.0  21.1    260.9    219.3
+R9     g_lane[1] l12_variance_reciprocal[1]       g_lane[1] l13_variance_part0[18]/D         +28.7   21      756.4  47.0    254.2    223.0
+R9     g_lane[1] l5_count[3]                      g_lane[1] l6_deviation[29]/D               +29.1   21      769.4  22.3    260.9    218.4
+R9     g_lane[1] l5_count[3]                      g_lane[1] l6_deviation[20]/D               +29.4   23      764.7  21.2    260.9    219.4
+R9     g_lane[1] l5_count[3]                      g_lane[1] l6_deviation[25]/D               +29.5   21      769.4  21.9    260.9    218.3
+D6     g_lane[0] l12_variance_reciprocal[1]       g_lane[0] l13_variance_part1[21]/D         +25.5   23      726.0  35.7    350.1    279.5
+D6     g_lane[0] l5_sum[7]                        g_lane[0] l6_deviation[41]/D               +25.6   18      735.7  12.3    363.6    280.2
+D6     g_lane[1] l5_count[3]                      g_lane[1] l6_deviation[9]/D                +26.1   21      753.8  51.6    240.7    209.1
+D6     u_register_file.recipe_k1[12] (axil_clk)   scan_out[15] (output, clk)                 +26.3   8       313.6  35.1    289.7    262.2
+D6     g_lane[0] l12_variance_reciprocal[1]       g_lane[0] l13_variance_part2[19]/D         +26.7   21      732.3  28.2    350.1    279.4
+=====  =========================================  =========================================  ======  ======  =====  ======  =======  =======
+
+Times in ps. The same two arithmetic stages bound the clock as in R8 and D5: L6's deviation, behind L5's count
+(a BUFx10, a BUFx2 and two BUFx12 levels fan l5_count[3] out to 12 and 15 loads, then a chain of seven XOR2x2
+cells), and L13's
+variance products behind L12's reciprocal. Cells take 94 to 98% of each lane path. The launching registers' clocks
+still come 31 to 83 ps after the capturing ones': the launches sit on far leaves and branches, the captures on leaves
+beside their gate's driver. In D6 the fourth path is a scan output in func, timed against the output's budget from
+an axil_clk register. For a faster clock the order stands as in the record of R8 and D5: bring the launching leaves
+level with their captures, then SLVT on the XOR and MAJ chains, then split L6's and L13's arithmetic over two stages,
+which the RTL freeze rules out in this release.
+
+The compact outline's result-stream arc (``TRACE_PORTS='m_res_*'``) has 57.4 ps of slack in D6 (47.8 ps in D5,
+30.5 ps on D2): m_res_tready through 7 stages (297.2 ps of cells, 55.0 ps of wire) into m_res_tdata[0]_reg, whose
+clock arrives 229.7 ps after the port's edge, against the input's 400 ps budget.
+
+Metal-only trial
+----------------
+
+``make metal-flip`` on a copy of R9's final database moved ID[8] from the tie-high cell of its pair to the tie-low
+cell and routed the two nets again: the router finished with 0 violations. ``signoff run
+signoff/kohuhu_ref-metal_flip.toml --only frozen,routing,drc --out build/signoff/metal_flip`` gave:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 155 s
+    PASS  routing      6 of 6 items passed, 402 s
+    PASS  drc          3 of 3 items passed, 580 s
+    SIGNOFF PARTIAL kohuhu_ref-metal_flip (not signed off): 3 passed
+
+Frozen counted 0 cells added, removed, resized or moved and 8 nets rerouted (9 on R8), against R9's final database
+with the base layers, placement, pins and outline kept.

@@ -59,8 +59,8 @@ Closed in R9 and D6:
   `make check-spares`), and sign-off's frozen check held every spare where the flow placed it
   ([spare plan](runs/s1_spare_cells.rst)).
 - ID[15:8] comes from eight tie pairs by the register file and still reads 0x4B520102 in the testbench. The metal-only
-  trial flipped ID[8] on a copy of R8's final database: no cell added, removed, resized or moved, 9 nets rerouted
-  with no violation, and sign-off's frozen, routing and drc checks passed on it.
+  trial flipped ID[8] on copies of R8's and R9's final databases: no cell added, removed, resized or moved, 9 and 8
+  nets rerouted with no violation, and sign-off's frozen, routing and drc checks passed on both.
 - Port registers within 39.2 ps (block) and 34.6 ps (compact) of clk's mean at SS, against 44.45 ps: the block's far
   gates are now fed from the tree buffer that brings their registers to the mean, where R8's lay up to 90.4 ps off.
 - Power at the workload 52.02 mW (block) and 53.90 mW (compact), under the goals of 53.0 and 54.7 mW and under
@@ -68,9 +68,9 @@ Closed in R9 and D6:
   with BUFx4f leaves and branches placed toward their feed ([trials K21 to K25](runs/k2_clock_edge_trials.rst)).
 - Setup at SS (+28.1 and +25.5 ps), hold at FF (+10.0 and +9.7 ps), clk insertion at SS (242.8 and 269.2 ps) and the
   static IR drop (1.97% and 1.67%) meet the targets.
-- The worst setup paths and the derivative's result-stream arc are traced (on R8 and D5), and the 0.2 to 0.9 ps move
-  of the clock latency after the hold stage is the router rewiring the clock roots, not coupling (the record of R8
-  and D5 says how).
+- The worst setup paths and the derivative's result-stream arc are traced on R9 and D6, and the 0.2 to 0.9 ps move of
+  the clock latency after the hold stage is the router rewiring the clock roots, not coupling (the record of R8 and
+  D5 says how).
 
 Open, each in signoff/pending with its figure:
 
