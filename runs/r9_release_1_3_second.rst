@@ -26,6 +26,18 @@ out), side by side, and wrote R9's and D6's figures into runs/signoff.csv:
     SIGNOFF PASS kohuhu_ref: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kohuhu_ref-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run ... --release -j 8`` on the same builds, the clones then at commit 1a74511 (runs/signoff.csv with
+these figures, the pending list holding only the two rows of the project's own clock check), one outline after the
+other:
+
+::
+
+    SIGNOFF PASS kohuhu_ref-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kohuhu_ref: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make ci`` on a fresh clone of 1a74511 passed 16 of 16 steps, both outlines' global placements equal to the
+digests.
+
 These are the second builds, not the release build: release 1.3 still wants ``make signoff`` of both outlines from
 one clean checkout of its release commit at the start of a session, with ``--record`` and both ``--release`` runs
 from those builds.

@@ -279,7 +279,7 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 59,932 to 63,081 (tree stage)
    * - R9
      - 77d3697
-     - block, release 1.3's second build from a fresh clone, whole sign-off (FAIL only on three pending rows with nothing left to cover; SIGNOFF PASS with --record at b9e91b3)
+     - block, release 1.3's second build from a fresh clone, whole sign-off (FAIL only on three pending rows with nothing left to cover; SIGNOFF PASS with --record at b9e91b3 and with --release at 1a74511)
      - +28.1 (SS)
      - 0
      - +10.0 (FF)
@@ -288,7 +288,7 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 60,732, 7,787
    * - D6
      - 77d3697
-     - compact derivative, release 1.3's second build from a fresh clone, whole sign-off (FAIL on the power pending row with nothing left to cover, record open at 2.02% cell area; SIGNOFF PASS with --record at b9e91b3)
+     - compact derivative, release 1.3's second build from a fresh clone, whole sign-off (FAIL on the power pending row with nothing left to cover, record open at 2.02% cell area; SIGNOFF PASS with --record at b9e91b3 and with --release at 1a74511)
      - +25.5 (SS)
      - 0
      - +9.7 (FF)

@@ -49,8 +49,9 @@ c215b54). Every check of sign-off passed in R9, and every check but the record i
 over release 1.2's recorded figure. Both runs still ended SIGNOFF FAIL, on the pending rows that their commit listed
 for the failures of R8 and D5 (the port registers, power and record) and that now had nothing to cover. With those
 rows gone from signoff/pending, `signoff run --record` on the same two builds gave SIGNOFF PASS in both outlines
-(29 checks passed), and runs/signoff.csv now holds R9's and D6's figures. The layout digests in
-flow/release_layout.sha256 and flow/release_layout_compact.sha256 are R9's and D6's.
+(29 checks passed), and runs/signoff.csv now holds R9's and D6's figures. `signoff run --release` on the same builds
+at commit 1a74511 gave SIGNOFF PASS in both (30 checks passed). The layout digests in flow/release_layout.sha256 and
+flow/release_layout_compact.sha256 are R9's and D6's, and `make ci` on a fresh clone of 1a74511 passed 16 of 16.
 
 Closed in R9 and D6:
 
