@@ -8,6 +8,9 @@ set clock_cluster_size 12
 set clock_cluster_diameter 20
 set clock_gate_driver BUFx12_ASAP7_75t_SL
 set clock_driver_reach 45           ;# um, farthest leaf that a driver takes directly
+if {![info exists clock_driver_leaves]} {
+  set clock_driver_leaves 0         ;# near leaves that one gate driver takes, more share drivers; 0 for no limit
+}
 set clock_branch_side 40            ;# um, square from which one branch buffer takes its leaves
 set clock_branch_size 8             ;# leaves on one branch buffer
 set clock_branch_buffer BUFx6f_ASAP7_75t_SL

@@ -1,4 +1,4 @@
-Clock edge trials K9 to K25
+Clock edge trials K9 to K26
 ===========================
 
 Release 1.3 must keep every input inside both clock trees (tree buffers and clock gates) at 60 ps or less at TT.
@@ -208,3 +208,42 @@ compact outline's far gates stay over the 60 ps bar (45 pins, 148.9 ps at worst 
 BUFx4f leaves save 0.62 to 0.63 mW of clock power at the workload on this estimate in either outline and cost 2 ps of mean
 arrival; the registers' clock edges are 33.8 ps (K24) and 28.6 ps (K25) at TT at worst, against the 54 ps bar. The
 flow of commit 77d3697 builds K24 in the block and K25 in the compact outline; runs R9 and D6 are its first builds.
+
+Shared gate drivers (K26)
+-------------------------
+
+R9 left three leaf inputs over 60 ps routed (61.3 ps at worst), all on the net of gate_clock_27's driver: a BUFx12
+beside its ICGx2 gate that drives 15 leaf buffers and one branch up to 42.2 um north of it. Six more gates' drivers
+take 13 to 18 loads. The edge at the far leaves is the wire's and the loads' (a stronger driver only sharpens its own
+output), so K26 shares the near leaves of a gate with more than clock_driver_leaves of them among drivers side by
+side on the gate's net, each taking a sector by direction from the gate. Every leaf keeps its level, so the
+registers' arrivals move little. It ran on R9's placement (commit 77d3697's flow with the change, clock_driver_leaves
+12), against R9's own tree stage and global route. Figures are ``make check-clocks`` on each stage: placement
+estimates on the tree stage, the global route's estimates on the global-route stage (the check reads them there since
+the commit after release 1.3's), TT for the edges and SS for clk. Setup and hold are the stage reports' func figures
+at SS and FF.
+
+=====  ============  ===============  ===============  ==========  ==========  ======  ===========  ======
+Trial  Stage         Pins over 60 ps  Worst tree pin   clk mean    clk skew    Setup   Hold SS/FF   Cells
+=====  ============  ===============  ===============  ==========  ==========  ======  ===========  ======
+R9     tree          0 of 783         57.8 (leaf)      272.7       85.3        +5.2    +25.1/+7.2   60,013
+K26    tree          0 of 788         55.2 (gate)      271.9       80.9        +5.0    +24.1/+7.4   60,027
+R9     global route  6 of 783         66.9 (leaf)      281.7       87.3        +3.9    +15.4/+10.0  60,473
+K26    global route  0 of 788         55.8 (gate)      280.9       82.8        +3.9    +13.5/+9.6   60,468
+=====  ============  ===============  ===============  ==========  ==========  ======  ===========  ======
+
+Times in ps; the clk mean and skew are at SS.
+
+Leaf is gate_clock_27_leaf_10_buffer/A, gate the clock input of the mask buffer's macro clock gate
+(u_mask_unit.u_ram_gate.u_icg/CLK), which K26 does not touch and which R9 passed routed. K26 adds one driver to
+each of seven gates. Routed, R9 read 61.3 ps at the same leaf, between its tree stage's and its global route's
+estimates, so K26's 55.8 ps on the global route leaves about 4 ps of margin on that reading. K26 was not routed and
+its clock power was not measured; seven BUFx12 more at the workload's gate activity are expected to stay within the
+0.50 mW between R9's 4.40 mW and the 4.90 mW limit, but that is an estimate, not a figure.
+
+K26 came after the release build of commit dba0c2d had started from a clean checkout at the start of its session,
+as release 1.3 requires. The flow keeps it off (clock_driver_leaves 0, which builds R9's tree stage with the
+released digest, checked on R9's placement), so release 1.3's layouts stand; ``FLOW_OVERRIDES='clock_driver_leaves
+12'`` builds it. It is the block's next step for the tree edges, to be routed and signed off in a later release. The
+compact outline's 44 pins are gates and stand-ins on the tree builder's wires, not leaf inputs, and K26 does not
+address them.

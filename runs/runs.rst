@@ -314,6 +314,6 @@ Records
 - `R6 and D3 release 1.2, first build <r6_release_1_2.rst>`_
 - `H1, H2, R7 and D4: the hold stage and release 1.2 <r7_release_1_2_hold.rst>`_
 - `S1 spare cells and the version field <s1_spare_cells.rst>`_
-- `K9 to K25 clock edge trials <k2_clock_edge_trials.rst>`_
+- `K9 to K26 clock edge trials <k2_clock_edge_trials.rst>`_
 - `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_
 - `R9 and D6 release 1.3, second build <r9_release_1_3_second.rst>`_

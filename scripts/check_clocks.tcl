@@ -215,9 +215,12 @@ if {[info exists ::env(CHECK_AXIL_DELAY)]} {
 }
 
 # PARASITICS
-# Placement estimates, unless CHECK_SPEF names an extraction of a routed database.
+# Placement estimates, the global route's estimates on the global-route stage, or, where CHECK_SPEF names one, an
+# extraction of a routed database.
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
+} elseif {$stage eq "9_global_route"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -104,14 +104,34 @@ proc build_gate_tree {name net iterms x y} {
   set reach [dbu $::clock_driver_reach]
   set farthest 0
   set far {}
+  set near {}
   foreach leaf $leaves {
     lassign [[$leaf getInst] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     set farthest [expr {max($farthest, $distance)}]
     if {$distance > $reach} {
       lappend far [list $leaf_y $leaf_x $leaf]
+    } elseif {$::clock_driver_leaves} {
+      lappend near [list [expr {atan2($leaf_y - $y, $leaf_x - $x)}] $leaf]
     } else {
       $leaf connect $driver_net
+    }
+  }
+  # With clock_driver_leaves set, more near leaves than that are shared, by direction from the gate, among drivers
+  # side by side on the gate's net, so that each driver's net spans a sector with fewer loads and the leaves keep
+  # their level.
+  set count [expr {[llength $near] ? int(ceil([llength $near] / double($::clock_driver_leaves))) : 0}]
+  set share [expr {$count ? int(ceil([llength $near] / double($count))) : 0}]
+  set near [lsort -real -index 0 $near]
+  for {set part 0} {$part < $count} {incr part} {
+    set part_net $driver_net
+    if {$part > 0} {
+      set extra [add_tap_buffer ${name}_driver_$part $::clock_gate_driver $x $y {}]
+      [$extra findITerm A] connect $net
+      set part_net [[$extra findITerm Y] getNet]
+    }
+    foreach entry [lrange $near [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+      [lindex $entry 1] connect $part_net
     }
   }
 
