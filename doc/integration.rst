@@ -13,10 +13,12 @@ outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each 
 over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
 fits an outline of 129.330 x 167.670 um, and the last section describes it.
 
-Measured figures in these notes come from run R7, the build of release 1.2 (commit c215b54), unless they name runs
-R8 and D5, the first builds of release 1.3's changes (commit 8bab1c9), or R9 and D6, its second builds (commit
-77d3697); release 1.3 has not been released. Each figure
-stands in one place with its run named.
+Release 1.3 is released at commit dba0c2d. Its release builds R10 (block) and D7 (compact derivative) repeat the
+final databases of runs R9 and D6 of commit 77d3697 exactly, with the same final DEF digests (56eb3b7c... for the
+block and d4bc4a17... for the derivative), so the figures of R9 and D6 are release 1.3's. Measured figures in these
+notes come from R9 and D6 unless they name another run, such as R8 and D5, the first builds of release 1.3's changes
+(commit 8bab1c9), or R7 and D4, the builds of release 1.2 (commit c215b54). Each figure stands in one place with its
+run named.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
@@ -38,7 +40,7 @@ Pins
 Every signal pin is 0.2 um deep from the edge, 0.032 um wide on M6 and 0.024 um wide on M4 and M5. Positions are
 pin centres in block coordinates, y along the west and east edges and x along the south and north edges. A bus runs
 bit 0 first, from south to north or from west to east. The table is printed by scripts/pin_table.tcl from the final
-database of run R7.
+database of run R9.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -118,7 +120,7 @@ load is timed by the views but lies outside what the block's electrical checks c
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
 The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
-every corner, which is 44.45 ps for clk. In run R7 the worst port register lay 35.4 ps from the mean.
+every corner, which is 44.45 ps for clk. In run R9 the worst port register lay 39.2 ps from clk's mean at SS.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -127,13 +129,13 @@ The hand-off SDCs stand alone and use plain numbers only. The block's own constr
 the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
 instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
 -min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF. The arrivals below are
-run R7's, and each SDC names its reference registers in its header.
+run R9's, and each SDC names its reference registers in its header.
 
 ========  ===========  ============  ===================================================
 Clock     SS late, ps  FF early, ps  Effect on the func port delays
 ========  ===========  ============  ===================================================
-clk       267.9        156.8         s_tile_* inputs -max 622.9, m_res_* outputs -max 132.1
-axil_clk  275.4        148.2         s_axil_* inputs -max 1,255.4, outputs -max 704.6
+clk       262.7        150.4         s_tile_* inputs -max 617.7, m_res_* outputs -max 137.3
+axil_clk  280.3        148.7         s_axil_* inputs -max 1,260.3, outputs -max 699.7
 ========  ===========  ============  ===================================================
 
 At another corner the reference arrival differs, and the hand-off delays are then pessimistic at the inputs and
@@ -142,7 +144,7 @@ which the block meets with its own constraints. Each SDC states the reference ar
 delays can be shifted for another corner.
 
 Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints (the views
-stage does this and keeps an SDC only if it agrees). In run R7 the arrival at every input, the required time at
+stage does this and keeps an SDC only if it agrees). In run R9 the arrival at every input, the required time at
 every output, the worst slack at every port, the clocks and all other constraints agreed to within 0.001 ps.
 
 Timing views
@@ -164,8 +166,8 @@ The table gives the worst arc of each port group in the SS and FF late models ag
 the block. The inside time is counted from the same reference register as the budget. For setup it is the model's
 setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
 clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
-arrivals are measured as the model is written, without port drivers, and are 254.5 and 216.9 ps for clk and 268.6
-and 234.3 ps for axil_clk at SS, 175.7 and 151.6 ps for clk and 165.3 and 145.5 ps for axil_clk at FF (run R7, late
+arrivals are measured as the model is written, without port drivers, and are 249.3 and 213.1 ps for clk and 273.4
+and 237.2 ps for axil_clk at SS, 166.9 and 145.2 ps for clk and 166.7 and 146.0 ps for axil_clk at FF (run R9, late
 and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
@@ -174,32 +176,36 @@ outside is 0 ps and the margin is the negative inside time less the hold uncerta
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       356.4      150.6      205.6      301.4
-\                               hold    s_tile_tdata[20]    -60.5      52.5       -20.6      12.6
-\                               output  s_tile_tready       194.1      312.9      96.0       411.0
-Result stream       400 of 889  setup   m_res_tready        402.1      59.9       247.9      214.1
-\                               hold    m_res_tready        -37.7      29.7       -25.3      17.3
-\                               output  m_res_tvalid        223.7      238.3      120.0      342.0
-Register interface  980 of      setup   s_axil_arvalid      244.3      526.7      136.9      634.1
-\                   1,778       hold    s_axil_wdata[11]    -44.9      36.9       -19.8      11.8
-\                               output  s_axil_wready       202.7      568.3      103.6      667.4
-Core reset          490 of 889  setup   rst_n               152.8      219.2      91.8       280.2
-\                               hold    rst_n               -30.7      22.7       -21.5      13.5
+Tile stream         355 of 889  setup   s_tile_tvalid       339.2      167.8      200.0      307.0
+\                               hold    s_tile_tdata[33]    -47.9      39.9       -20.4      12.4
+\                               output  s_tile_tready       252.6      254.4      131.5      375.5
+Result stream       400 of 889  setup   m_res_tready        388.3      73.7       237.7      224.3
+\                               hold    m_res_tready        -90.4      82.4       -54.0      46.0
+\                               output  m_res_tvalid        166.4      295.6      89.8       372.2
+                                        (SS), tlast (FF)
+Register interface  980 of      setup   s_axil_arvalid      234.7      536.3      130.4      640.6
+\                   1,778               (SS), wvalid (FF)
+\                               hold    s_axil_bready       -46.8      38.8       -20.2      12.2
+                                        (SS), araddr[7]
+                                        (FF)
+\                               output  irq                 183.7      587.3      91.5       679.5
+Core reset          490 of 889  setup   rst_n               182.9      189.1      114.0      258.0
+\                               hold    rst_n               -49.8      41.8       -39.6      31.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table is run R7's, printed by make check-views; the tile stream's worst hold pin at FF is s_tile_tdata[45]. The
-TT model lies between the two, with its smallest margin of 18.7 ps on the hold of rst_n. The scan ports are not in
-the table, because they are timed in scan shift and the models are written in functional mode only. Their arcs are
-in the models and are checked against the block like the others. The unread inputs and tied outputs have no arc.
+The table is run R9's, printed by make check-views. The TT model lies between the two, with its smallest margin of
+21.6 ps on the hold of s_tile_tdata[6]. The scan ports are not in the table, because they are timed in scan shift and
+the models are written in functional mode only. Their arcs are in the models and are checked against the block like
+the others. The unread inputs and tied outputs have no arc.
 
 Every hold margin is positive with no driver at the pin, so hold at the block's inputs needs nothing from the chip's
 driver or wire. The block's own check (make check-input-hold) times hold from every input at FF and SS in both modes
-behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +11.8 ps at FF
-(s_axil_wdata[11]) and +22.7 ps at SS without a driver in run R7. Release 1.0 needed the chip's driver for hold at
-s_axil_bready (-4.8 ps at FF without it).
+behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +12.2 ps at FF
+(s_axil_araddr[7]) and +8.6 ps at SS (scan_in[15]) without a driver in run R9. Release 1.0 needed the chip's driver
+for hold at s_axil_bready (-4.8 ps at FF without it).
 
 The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On the
-final databases of runs R7 and D4, the worst setup path at SS and the worst hold path at FF of each of the 219 timed
+final databases of runs R9 and D6, the worst setup path at SS and the worst hold path at FF of each of the 219 timed
 data ports, with the sign-off constraints in the functional mode, passed through no fakeram macro (make
 handoff-figures).
 
@@ -207,16 +213,16 @@ Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
-of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R7's final
+of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R9's final
 database, timed without the port drivers as the models are, the mean arrival at the registers (midway between early
-and late) moves as follows (make handoff-figures; the derivative's, run D4, differ by at most 0.2 ps, 9.1 and 6.1 ps
-for clk at 40 ps).
+and late) moves as follows (make handoff-figures). The derivative's figures (run D6) differ by at most 0.2 ps and are
+9.1 and 6.1 ps for clk at 40 ps.
 
 ==============  ===========  ===========  ===========  ===========
 Clock edge      SS clk       SS axil_clk  FF clk       FF axil_clk
 ==============  ===========  ===========  ===========  ===========
 10 ps           2.3 ps       2.8 ps       1.8 ps       2.5 ps
-20 ps           4.7 ps       5.8 ps       3.6 ps       4.3 ps
+20 ps           4.8 ps       5.8 ps       3.6 ps       4.3 ps
 40 ps           9.3 ps       10.3 ps      6.3 ps       6.4 ps
 ==============  ===========  ===========  ===========  ===========
 
@@ -233,7 +239,7 @@ Clocks
 Clock      Port                   func        scan_shift   Source
 =========  =====================  ==========  ===========  =================================================
 clk        north, x 15.660 um     889 ps      10 ns        core clock
-axil_clk   south, x 124.668 um    1,778 ps    10 ns        clk divided by two outside the block
+axil_clk   south, x 124.620 um    1,778 ps    10 ns        clk divided by two outside the block
 =========  =====================  ==========  ===========  =================================================
 
 axil_clk is clk divided by two outside the block. Every rising edge of axil_clk must coincide with a rising edge of
@@ -263,9 +269,9 @@ FF, 0.77 V, 0 C    clk         162.0 ps       140.5 to 187.6 ps  47.1 ps      5,
 FF, 0.77 V, 0 C    axil_clk    159.9 ps       155.5 to 163.4 ps  8.0 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-The registers on paths between the two clocks lie 15.2 ps apart at SS and 3.4 ps at FF. In run R9 the port
-registers lie within 39.2 ps of clk's mean at SS, against the 44.45 ps limit. Each macro's clock is gated
-by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is accessed.
+In run R9 the registers on paths between the two clocks lie 15.2 ps apart at SS and 3.4 ps at FF. Each macro's
+clock is gated by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is
+accessed.
 
 In scan shift both clock ports carry the same 100 MHz scan clock.
 
@@ -347,17 +353,17 @@ origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um betw
 The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
 drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
 
-In run R7 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
+In run R9 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
 
-===========================================  ===============  ===============
-Power at the workload, typical corner        Run R4 (1.0)     Run R7 (1.2)
-===========================================  ===============  ===============
-total                                        69.7 mW          52.5 mW
-in the nine macros                           42.4 mW          28.5 mW
-clock network                                7.9 mW           4.9 mW
-registers                                    9.2 mW           9.2 mW
-combinational logic                          10.1 mW          9.9 mW
-===========================================  ===============  ===============
+===========================================  ===============  ===============  ===============
+Power at the workload, typical corner        Run R4 (1.0)     Run R7 (1.2)     Run R9 (1.3)
+===========================================  ===============  ===============  ===============
+total                                        69.7 mW          52.5 mW          52.0 mW
+in the nine macros                           42.4 mW          28.5 mW          28.5 mW
+clock network                                7.9 mW           4.9 mW           4.4 mW
+registers                                    9.2 mW           9.2 mW           9.3 mW
+combinational logic                          10.1 mW          9.9 mW           9.8 mW
+===========================================  ===============  ===============  ===============
 
 Release 1.2 gates each macro's clock with its chip enable, which took the macros' clock-pin power from 27.2 to
 13.3 mW under the workload, in which the swath buffers are enabled on 54% of cycles and the mask buffer on 5%.
@@ -387,7 +393,7 @@ total                      5,841
 The lengths are those printed by the stitching at global placement and match a trace of the chains on the final
 database and netlist, which found all 5,841 scan flip-flops on a chain ending at its own scan output. Every scan
 flip-flop drives its successor from QN, so a chain of odd length gives the complement of what entered it. The
-run record gives the scan-shift simulation of the final netlist through all 16 chains as passed.
+scan-shift simulation of run R9's final netlist passed through all 16 chains with no bit wrong.
 
 =============  ========  ===================================================================
 Mode           scan_en   Clock ports
@@ -544,9 +550,9 @@ Compact derivative
 
 The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
 cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
-straps and the timing views differ, and this section gives them. Its figures come from run D4, the derivative's
-build of release 1.2, except where a figure names run D2 of release 1.1 or run D5, the first build of release 1.3's
-changes.
+straps and the timing views differ, and this section gives them. Its figures come from run D6, whose final
+database is release 1.3's, except where a figure names run D2 of release 1.1, run D4 of release 1.2 or run D5, the
+first build of release 1.3's changes.
 
 The outline is a rectangle of 129.330 x 167.670 um (21,685 um2) with the core 0.54 um inside each edge. The abstract
 blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
@@ -624,45 +630,43 @@ side are then at least 129.6 um apart origin to origin (0.324 um between them), 
 (5.13 um between them).
 
 The drop inside the derivative is held to 3% of the supply on each rail from these feed points, as the block's. In
-run D4 the worst static drop was 1.79% (12.5 mV at TT). The power at the workload was 54.2 mW: 28.5 mW in the
-macros, 5.7 mW in the clock network, 9.2 mW in the registers and 10.8 mW in the logic, with the same 14.0 mW added to
-the macros for the drop. Release 1.1's derivative (run D2) took 70.4 mW.
+run D6 the worst static drop was 1.67% (11.7 mV at TT). The power at the workload was 53.9 mW: 28.5 mW in the
+macros, 5.3 mW in the clock network, 9.3 mW in the registers and 10.8 mW in the logic, with the same 14.0 mW added to
+the macros for the drop. Release 1.1's derivative (run D2) took 70.4 mW and release 1.2's (run D4) 54.2 mW.
 
 Timing views
 ~~~~~~~~~~~~
 
 The views are measured and checked as the block's are. The table gives the worst arc of each port group in the SS
-and FF late models of run D4 against the group's budget, in the same terms as the block's table.
+and FF late models of run D6 against the group's budget, in the same terms as the block's table.
 
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
-Tile stream         355 of 889  setup   s_tile_tvalid       329.3      177.7      193.3      313.7
-\                               hold    s_tile_tdata[10]    -51.5      43.5       -19.7      11.7
-                                        (SS), [31] (FF)
-\                               output  s_tile_tready       219.6      287.4      110.4      396.6
-Result stream       400 of 889  setup   m_res_tready        431.5      30.5       266.7      195.3
-\                               hold    m_res_tready        -62.5      54.5       -24.8      16.8
-\                               output  m_res_tvalid        237.1      224.9      119.5      342.5
-Register interface  980 of      setup   s_axil_arvalid      233.2      537.8      134.7      636.3
-\                   1,778               (SS), wvalid (FF)
-\                               hold    s_axil_wdata[10]    -42.0      34.0       -19.3      11.3
-                                        (SS), araddr[4]
+Tile stream         355 of 889  setup   s_tile_tvalid       324.3      182.7      188.3      318.7
+\                               hold    s_tile_tdata[25]    -69.5      61.5       -23.1      15.1
+\                               output  s_tile_tready       153.6      353.4      81.8       425.2
+Result stream       400 of 889  setup   m_res_tready        427.2      34.8       271.4      190.6
+\                               hold    m_res_tready        -76.7      68.7       -45.6      37.6
+\                               output  m_res_tvalid        198.8      263.2      92.8       369.2
+Register interface  980 of      setup   s_axil_wvalid       237.2      533.8      145.4      625.6
+\                   1,778       hold    axil_rst_n (SS),    -36.3      28.3       -19.1      11.1
+                                        s_axil_wdata[14]
                                         (FF)
-\                               output  s_axil_rdata[30]    208.7      562.3      106.4      664.6
-                                        (SS), irq (FF)
-Core reset          490 of 889  setup   rst_n               188.4      183.6      103.8      268.2
-\                               hold    rst_n               -54.6      46.6       -22.6      14.6
+\                               output  irq (SS),           223.5      547.5      129.2      641.8
+                                        s_axil_wready (FF)
+Core reset          490 of 889  setup   rst_n               221.8      150.2      117.9      254.1
+\                               hold    rst_n               -82.5      74.5       -33.6      25.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The reference arrivals, measured as the models are written, are 255.4 and 218.4 ps for clk and 244.4 and 212.8 ps
-for axil_clk at SS, 181.4 and 154.9 ps for clk and 153.3 and 134.4 ps for axil_clk at FF, late and early. Every hold
-margin is positive with no driver at the pin, and make check-input-hold found at least +11.3 ps at FF
-(s_axil_araddr[4]) and +21.2 ps at SS without a driver. The result
-stream's setup margin at SS is 30.5 ps, against 59.9 ps in the block: the input m_res_tready feeds the skid's pop
-logic and the load enable of 98 port registers, and in the derivative the pin lies 59 um from that logic and the
-last buffer of the enable tree drives 32 loads (run D2's trace, in the record of R6 and D3). Every arc of the late
-and early models at the three corners lies within 0.44 ps of the derivative's own timing (make check-views, run D4).
+The reference arrivals of run D6, measured as the models are written, are 278.2 and 234.8 ps for clk and 282.3 and
+244.5 ps for axil_clk at SS, 192.9 and 164.0 ps for clk and 172.6 and 151.2 ps for axil_clk at FF, late and early.
+Every hold margin is positive with no driver at the pin, and make check-input-hold found at least +11.1 ps at FF
+(s_axil_wdata[14]) and +21.2 ps at SS (scan_in[15]) without a driver in run D6. The result stream's setup margin at
+SS is 34.8 ps in run D6, against 73.7 ps in the block (run R9). The input m_res_tready feeds the skid's pop logic and
+the load enable of 98 port registers, and in the derivative the pin lies 59 um from that logic and the last buffer
+of the enable tree drives 32 loads (run D2's trace, in the record of R6 and D3). Every arc of the late and early
+models at the three corners lies within 0.43 ps of the derivative's own timing (make check-views, run D6).
 
 Clocks
 ~~~~~~
@@ -719,5 +723,5 @@ Test
 ~~~~
 
 The chains are stitched as in the block, with the same lengths: 379 flip-flops on chains 0 to 13, 373 on chain 14
-and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D4's final netlist passed
-through all 16 chains.
+and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D6's final netlist passed
+through all 16 chains with no bit wrong.

@@ -295,6 +295,33 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 64,143, 8,065
+   * - K26
+     - 77d3697 with clock_driver_leaves 12 (off in 6796a85)
+     - block, tree stage and global route on R9's placement: a gate's near leaves shared among drivers
+     - +3.9 (global route)
+     - 0
+     - +9.6 (FF, global route)
+     - 0
+     - not run
+     - 60,468 (global route)
+   * - R10
+     - dba0c2d
+     - block, release 1.3's release build from a clean clone at the start of a session, whole sign-off (SIGNOFF PASS; --record and --release SIGNOFF PASS), final DEF equal to R9's
+     - +28.1 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 60,732, 7,787
+   * - D7
+     - dba0c2d
+     - compact derivative, release 1.3's release build from the same clone, whole sign-off (SIGNOFF PASS; --record and --release SIGNOFF PASS), final DEF equal to D6's
+     - +25.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 64,143, 8,065
 
 Records
 -------
@@ -317,3 +344,4 @@ Records
 - `K9 to K26 clock edge trials <k2_clock_edge_trials.rst>`_
 - `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_
 - `R9 and D6 release 1.3, second build <r9_release_1_3_second.rst>`_
+- `R10 and D7 release 1.3 <r10_release_1_3.rst>`_

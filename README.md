@@ -10,13 +10,14 @@ The same RTL is built in two outlines. The block's outline is 140.346 x 182.25 u
 the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.330 x
 167.670 um, 15.2% less die area, with the swath buffers two by two.
 
-| Block outline, run R9 | Compact derivative, run D6 |
+| Block outline, runs R9 and R10 | Compact derivative, runs D6 and D7 |
 |---|---|
 | ![routed layout](runs/routed.png) | ![routed layout of the compact derivative](runs/compact_routed.png) |
 | ![fixed cells and spare groups](runs/spares.png) | ![fixed cells and spare groups of the compact derivative](runs/compact_spares.png) |
 
-The routed pictures are the second builds of release 1.3 (runs R9 and D6, commit 77d3697), the lower ones its first
-builds (R8 and D5, commit 8bab1c9), which place every cell the same. In the block the swath-buffer columns stand on the
+The routed pictures are the second builds of release 1.3 (runs R9 and D6, commit 77d3697), whose final databases
+the release build (R10 and D7, commit dba0c2d) repeats with the same digests; the lower ones are its first builds
+(R8 and D5, commit 8bab1c9), which place every cell the same. In the block the swath-buffer columns stand on the
 west with the channel between them, the mask buffer against the second column and the two lanes east of it. In the
 compact derivative the swath buffers stand two by two at the north-west with a channel each for four dies, the mask
 buffer at the west and both lanes under the swath buffers. The lower pictures show only the cells fixed before
@@ -31,29 +32,29 @@ runs/placed.png and runs/compact_placed.png.
 | 1.0 | e1cefc4 | `make signoff` | block 74cbca044614b4e425508b84454cf01e423318b4092929c8ad1422c31c895486 |
 | 1.1 | 463d96c | `make signoff` and `make signoff VARIANT=compact` | block as 1.0; compact a347e7f286eb6797dfe61a3e271bfd582844d1db423ce470892f8d2e3903d77b |
 | 1.2 | c215b54 | `make signoff` and `make signoff VARIANT=compact` | block d9a9f518da1abd41b49704f09c15bbf871f7bb17ba37c8803a7eb78a1bf7c252; compact 04b329e210c9d14eeb06d12b144da71acd467745075cd00abb4b76a0dd22805b |
-| 1.3 | not released | | |
+| 1.3 | dba0c2d | `make signoff` and `make signoff VARIANT=compact` | block 56eb3b7c5b6b4dbac6cb439932e730f57b5249246d513e3af6b11519804e1c79; compact d4bc4a177170730cba4fe077d09a52776d8950352d29be38e35a0a951db4565e |
 
 Each release builds from a checkout of its commit. A digest is that of the DEF written afresh from the final
 database, as `make check-layout` writes it. The commits after a release add its records, pictures and documents,
-and for 1.2 the recorded figures (runs/signoff.csv) and make handoff-figures. Release 1.2's first build, commit
+and for 1.2 the recorded figures (runs/signoff.csv) and make handoff-figures; for 1.3 they add trial K26, which
+the flow keeps off, and the clock check's reading of the global route's estimates. Release 1.2's first build, commit
 83bef9a (runs R6 and D3, final digests 43c361e3 and d6f27c49), missed its hold target at FF and is superseded by
 c215b54, which adds the hold stage; every stage up to the tree stage builds the same layout in both.
 
 ## Status
 
 Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and reworks the clock trees
-under far gates and leaves. It is not released: the release build from a clean checkout at the start of a session,
-its `--record` and both `--release` runs have not been made. The figures below are from its second builds, runs R9
-and D6 of commit 77d3697 ([record](runs/r9_release_1_3_second.rst)), beside release 1.2's (R7 and D4, commit
-c215b54). Every check of sign-off passed in R9, and every check but the record in D6, whose cell area lay 2.02%
-over release 1.2's recorded figure. Both runs still ended SIGNOFF FAIL, on the pending rows that their commit listed
-for the failures of R8 and D5 (the port registers, power and record) and that now had nothing to cover. With those
-rows gone from signoff/pending, `signoff run --record` on the same two builds gave SIGNOFF PASS in both outlines
-(29 checks passed), and runs/signoff.csv now holds R9's and D6's figures. `signoff run --release` on the same builds
-at commit 1a74511 gave SIGNOFF PASS in both (30 checks passed). The layout digests in flow/release_layout.sha256 and
-flow/release_layout_compact.sha256 are R9's and D6's, and `make ci` on a fresh clone of 1a74511 passed 16 of 16.
+under far gates and leaves. It is released at commit dba0c2d ([record](runs/r10_release_1_3.rst)): `make signoff`
+and `make signoff VARIANT=compact` from one clean clone of that commit, started at the beginning of a session (runs
+R10 and D7), gave SIGNOFF PASS in both outlines (30 checks passed), and so did `signoff run --record` and both
+`signoff run --release` runs on those builds. Every stage that `make check-layout` judges, the final database
+included, came out equal to the second builds R9 and D6 of commit 77d3697 (same DEF digests), so every figure of
+R10 and D7 is R9's and D6's, and the pictures, worst paths and metal-only trial of R9 and D6
+([record](runs/r9_release_1_3_second.rst)) stand for the release. The tables below give release 1.2's figures (R7
+and D4, commit c215b54) beside each. Of the project's own checks, 18 of 19 passed in each outline; the clock check
+failed on the inputs inside the trees (open, below). `make ci` on a fresh clone of 1a74511 passed 16 of 16.
 
-Closed in R9 and D6:
+Closed in release 1.3 (R10 and D7):
 
 - 48 spare groups in the block and 46 in the compact outline (624 and 598 cells, about 1% of the cells), each of two
   INV, one BUF, two NAND2, two NOR2, AOI22, OAI22, XOR2 and two scan flops, tied off by their own TIELO. Every
@@ -79,11 +80,16 @@ Open, each in signoff/pending with its figure:
 - Inputs inside the trees over 60 ps at TT: 3 in the block (leaf buffers on one gate's driver, at most 61.3 ps, none
   over on the tree stage's estimate) and 44 in the compact outline (at most 133.5 ps), all gates and stand-ins that
   the tree builder reaches from its last buffers at the west edge. Four trials of the compact outline's far sinks
-  (K14, K16, K17, K22) each left pins over or moved clk or its port registers too far.
+  (K14, K16, K17, K22) each left pins over or moved clk or its port registers too far. For the block, trial K26
+  shares the near leaves of a gate with more than 12 among drivers side by side on the gate's net, and left no pin
+  over 60 ps on R9's tree stage and global route (55.8 ps at worst, where R9's global route read 6 over, 66.9 ps). It
+  came after the release build had started, is not routed, and the flow keeps it off (clock_driver_leaves 0, which
+  builds the released layout) for a later release to route and sign off
+  ([trials K9 to K26](runs/k2_clock_edge_trials.rst)).
 
-### Block outline (run R9, release 1.2's R7 beside it)
+### Block outline (run R10, release 1.2's R7 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | R9 | R7 |
+| Target (the specification's, and release 1.3's) | Limit | R10 | R7 |
 |---|---|---|---|
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
 | Setup slack, SS, func | +15 ps | +28.1 ps | +28.8 ps |
@@ -101,9 +107,9 @@ Open, each in signoff/pending with its figure:
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | DRC, LVS, routing | clean | clean | clean |
 
-### Compact derivative (run D6, release 1.2's D4 beside it)
+### Compact derivative (run D7, release 1.2's D4 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | D6 | D4 |
+| Target (the specification's, and release 1.3's) | Limit | D7 | D4 |
 |---|---|---|---|
 | Die area (the derivative's goal) | 22,500 um2 | 21,685 um2 | 21,676 um2 |
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
@@ -127,7 +133,7 @@ Open, each in signoff/pending with its figure:
 Sign-off's power at the workload (TT), in mW, by its groups, from scripts/power_report.tcl on each run's sign-off
 folder.
 
-| Group | Release 1.0 (R4) | 1.2 block (R7) | 1.3 block (R9) | Release 1.1 compact (D2) | 1.2 compact (D4) | 1.3 compact (D6) |
+| Group | Release 1.0 (R4) | 1.2 block (R7) | 1.3 block (R10) | Release 1.1 compact (D2) | 1.2 compact (D4) | 1.3 compact (D7) |
 |---|---|---|---|---|---|---|
 | Macros, with the specification's 14.0 mW | 42.43 | 28.48 | 28.48 | 42.45 | 28.49 | 28.49 |
 | Clock network | 7.92 | 4.90 | 4.40 | 8.30 | 5.74 | 5.27 |
@@ -166,8 +172,8 @@ block by over 1 ps.
 signoff/kohuhu_ref.toml (or signoff/kohuhu_ref-compact.toml) and the project's own checks (scan shift, four-state
 simulation, slice placement, pass latency, Vt mix, floorplan, clock trees, feed points, the hand-off views, hold at
 every input behind the stated BUFx2 and behind no driver, the spare cells, the layout digests and the power
-breakdown). In run R7 the
-build took 7,028 s, sign-off 811 s and the own checks about 20 minutes. Both can run at once from one checkout.
+breakdown). In run R10 the
+build took 6,667 s, sign-off 882 s and the own checks about 20 minutes. Both can run at once from one checkout.
 `make check-spares` counts the spare cells by kind, checks their ties and clock pins, and measures the 20 um
 coverage of every register and clock gate. `make metal-flip` makes the metal-only trial on a copy of the block's
 final database and runs sign-off's frozen, routing and drc checks on it with signoff/kohuhu_ref-metal_flip.toml.
