@@ -52,7 +52,7 @@ included, came out equal to the second builds R9 and D6 of commit 77d3697 (same 
 R10 and D7 is R9's and D6's, and the pictures, worst paths and metal-only trial of R9 and D6
 ([record](runs/r9_release_1_3_second.rst)) stand for the release. The tables below give release 1.2's figures (R7
 and D4, commit c215b54) beside each. Of the project's own checks, 18 of 19 passed in each outline; the clock check
-failed on the inputs inside the trees (open, below). `make ci` on a fresh clone of 1a74511 passed 16 of 16.
+failed on the inputs inside the trees (open, below). `make ci` on a fresh clone of aec6a53 passed 16 of 16.
 
 Closed in release 1.3 (R10 and D7):
 
