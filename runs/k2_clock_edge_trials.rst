@@ -236,14 +236,42 @@ Times in ps; the clk mean and skew are at SS.
 
 Leaf is gate_clock_27_leaf_10_buffer/A, gate the clock input of the mask buffer's macro clock gate
 (u_mask_unit.u_ram_gate.u_icg/CLK), which K26 does not touch and which R9 passed routed. K26 adds one driver to
-each of seven gates. Routed, R9 read 61.3 ps at the same leaf, between its tree stage's and its global route's
-estimates, so K26's 55.8 ps on the global route leaves about 4 ps of margin on that reading. K26 was not routed and
-its clock power was not measured; seven BUFx12 more at the workload's gate activity are expected to stay within the
-0.50 mW between R9's 4.40 mW and the 4.90 mW limit, but that is an estimate, not a figure.
+each of seven gates.
 
 K26 came after the release build of commit dba0c2d had started from a clean checkout at the start of its session,
 as release 1.3 requires. The flow keeps it off (clock_driver_leaves 0, which builds R9's tree stage with the
-released digest, checked on R9's placement), so release 1.3's layouts stand; ``FLOW_OVERRIDES='clock_driver_leaves
-12'`` builds it. It is the block's next step for the tree edges, to be routed and signed off in a later release. The
-compact outline's 44 pins are gates and stand-ins on the tree builder's wires, not leaf inputs, and K26 does not
-address them.
+released digest, checked on R9's placement), so release 1.3's layouts stand. ``make signoff
+FLOW_OVERRIDES='clock_driver_leaves 12'`` from a fresh clone of commit aec6a53 then built it to GDS and signed it
+off (run K26 routed, same session). Its global route equalled the trial's (60,468 cells, +3.9 ps, hold +13.5/+9.6).
+Routed, every tree pin stays under the bar and sign-off passes with the block's figures kept:
+
+::
+
+    func  tree   788 pins  worst  44.2 ps  limit 60.0  over  0  g_lane[1].u_lane.g_stage_gate[12].u_gate.u_icg/CLK
+    SIGNOFF PASS kohuhu_ref: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+========================================  ==============  ==============
+Figure                                    R10 (1.3)       K26 routed
+========================================  ==============  ==============
+tree pins over 60 ps at TT                3 (61.3 ps)     0 (44.2 ps)
+setup slack at SS, func (ps)              +28.1           +28.2
+hold slack at FF (ps)                     +10.0           +10.0
+hold slack at SS (ps)                     +15.2           +15.7
+power at the workload (mW)                52.02           52.03
+clock network power (mW)                  4.40            4.42
+clk insertion at SS (ps)                  242.8           242.1
+clk skew at SS (ps)                       72.8            69.5
+port-register skew at SS (ps)             39.2            36.7
+clock-pin slew (ps)                       31.3            31.2
+static IR drop                            1.97%           1.97%
+routed cells                              60,732          60,693
+========================================  ==============  ==============
+
+The worst tree pin is now a lane clock gate's input, and the seven extra BUFx12 cost 0.016 mW at the workload.
+The build took 6,132 s and sign-off 650 s. Of the own checks 18 of 19 passed, the clock check included (spares at
+18.79 um at worst, 0 of 2,192 slice registers displaced). The layout check failed, as it must on a changed setting:
+global and detailed placement kept the released digests, and the tree stage (9aaf7e99...) and the final database
+(ec468a2b...) differ from release 1.3's.
+K26 is the block's fix for the tree edges. It is off in the flow until a release turns it on in the block and
+rebuilds from a clean checkout; the compact outline's 44 pins are gates and stand-ins on the tree builder's wires,
+not leaf inputs, and K26 does not address them.

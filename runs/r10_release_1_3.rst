@@ -91,6 +91,7 @@ inputs inside the trees, as in R9 and D6:
     R10  func  tree   783 pins  worst  61.3 ps  limit 60.0  over  3  gate_clock_27_leaf_10_buffer/A
     D7   func  tree   943 pins  worst 133.5 ps  limit 60.0  over 44  clk_ungated_3_gate_buffer/A
 
-Both stay open in signoff/pending. For the block, trial K26 (record K2) shares a gate's near leaves among drivers
-and cleared those pins at the tree stage and at global route on R9's placement; it came after this build had started
-and is kept off in the flow, so that release 1.3's layouts stand.
+Both stay open in signoff/pending. For the block, trial K26 (record K2) shares a gate's near leaves among drivers.
+Built to GDS and signed off later in the same session from commit aec6a53 with that setting, it passed sign-off and
+left no tree pin over 60 ps (44.2 ps at worst). It came after this build had started and is kept off in the flow,
+so that release 1.3's layouts stand.

@@ -304,6 +304,15 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - not run
      - 60,468 (global route)
+   * - K26 routed
+     - aec6a53 with FLOW_OVERRIDES='clock_driver_leaves 12'
+     - block, make signoff from a fresh clone, whole sign-off (SIGNOFF PASS), no tree pin over 60 ps (44.2 ps)
+     - +28.2 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 60,693, 7,786
    * - R10
      - dba0c2d
      - block, release 1.3's release build from a clean clone at the start of a session, whole sign-off (SIGNOFF PASS; --record and --release SIGNOFF PASS), final DEF equal to R9's

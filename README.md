@@ -81,10 +81,11 @@ Open, each in signoff/pending with its figure:
   over on the tree stage's estimate) and 44 in the compact outline (at most 133.5 ps), all gates and stand-ins that
   the tree builder reaches from its last buffers at the west edge. Four trials of the compact outline's far sinks
   (K14, K16, K17, K22) each left pins over or moved clk or its port registers too far. For the block, trial K26
-  shares the near leaves of a gate with more than 12 among drivers side by side on the gate's net, and left no pin
-  over 60 ps on R9's tree stage and global route (55.8 ps at worst, where R9's global route read 6 over, 66.9 ps). It
-  came after the release build had started, is not routed, and the flow keeps it off (clock_driver_leaves 0, which
-  builds the released layout) for a later release to route and sign off
+  shares the near leaves of a gate with more than 12 among drivers side by side on the gate's net. Built with
+  `make signoff FLOW_OVERRIDES='clock_driver_leaves 12'` from a clean clone of aec6a53, it gave SIGNOFF PASS and no
+  tree pin over 60 ps (44.2 ps at worst), with setup +28.2 ps, hold at FF +10.0 ps, 52.03 mW, 4.42 mW in the clock
+  network and port registers within 36.7 ps. It came after the release build had started, so the flow keeps it off
+  (clock_driver_leaves 0, which builds the released layout) until a release turns it on
   ([trials K9 to K26](runs/k2_clock_edge_trials.rst)).
 
 ### Block outline (run R10, release 1.2's R7 beside it)
