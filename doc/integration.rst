@@ -110,12 +110,13 @@ before the next edge at the block's registers, and the neighbour's hold must be 
 that edge.
 
 The chip's own timing must show, at SS and at FF, that every port meets its budget with the chip's drivers, wires
-and loads, and the block's Liberty views give the arcs inside the block from and to its clock ports. The sign-off
-inside the block assumed a BUFx2_ASAP7_75t_L driving every input for setup and no driver at all at the data inputs
-for hold, 4 fF on s_tile_tready and 10 fF on every other output. Hold at every input is therefore met whatever
-drives it, a stronger cell or a register abutting the pin included, and the chip's driver adds only margin. The
-views were written without any driving cell, so the chip's drivers apply. A driver weaker than a BUFx2 or a heavier
-load is timed by the views but lies outside what the block's electrical checks covered.
+and loads, and the block's Liberty views give the arcs inside the block from and to its clock ports. Sign-off took
+a BUFx2_ASAP7_75t_L at every input for setup and a BUFx24_ASAP7_75t_L with a 0 ps input edge at every data input
+for hold, and make check-input-hold times hold at every input with no driver at all. Sign-off loaded s_tile_tready
+with 4 fF and every other output with 10 fF. Hold at every input is therefore met whatever drives it, a stronger
+cell or a register abutting the pin included, and the chip's driver adds only margin. The views were written
+without any driving cell, so the chip's drivers apply. A driver weaker than a BUFx2 or a heavier load is timed by
+the views but lies outside what the block's electrical checks covered.
 
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
@@ -243,9 +244,10 @@ axil_clk   south, x 124.620 um    1,778 ps    10 ns        clk divided by two ou
 =========  =====================  ==========  ===========  =================================================
 
 axil_clk is clk divided by two outside the block. Every rising edge of axil_clk must coincide with a rising edge of
-clk, and either phase is accepted, so the divider needs no particular start. The interface note (section Clocks and
-resets) states that either phase is accepted, and the specification (section Clocks, resets and modes) gives how the
-core finds the phase, from a register of the axil_clk domain that inverts at every edge.
+clk, and either phase is accepted, so the divider needs no particular start. The phase may change only while
+axil_rst_n is low. The interface note (section Clocks and resets) states both rules, and the specification (section
+Clocks, resets and modes) gives how the core finds the phase, from a register of the axil_clk domain that inverts at
+every edge.
 
 The two clock ports may arrive at most 15 ps apart, at every corner. The block's sign-off adds these 15 ps to the
 uncertainty of every path between the two clocks, giving 42 ps for setup and 23 ps for hold, and a larger
@@ -286,11 +288,11 @@ budgets above, so both of its edges must be synchronous to that clock.
 Reset          Edge   Minimum length     What it does alone
 =============  =====  =================  =====================================================================
 rst_n          north  5 clk cycles       Clears the core. s_tile_tready and m_res_tvalid fall from the second
-                                         clk edge at which rst_n is sampled low. The tiles held in the swath
-                                         buffers, the pipeline and the result skid are discarded, the latched
-                                         recipes and the counters TILES_DONE and TILES_DISCARDED clear, and
-                                         the write unit restarts at die 0, beat 0. The register file keeps
-                                         every value.
+                                         clk edge at which rst_n is sampled low. The tiles held in the input
+                                         skid, the swath buffers, the pipeline and the result skid are
+                                         discarded, the latched recipes and the counters TILES_DONE and
+                                         TILES_DISCARDED clear, and the write unit restarts at die 0, beat 0.
+                                         The register file keeps every value.
 axil_rst_n     south  5 axil_clk cycles  Returns every register to its default, drops the AXI4-Lite ready and
                                          valid outputs and irq from the second axil_clk edge, and abandons a
                                          transaction in progress. A tile already running completes with the

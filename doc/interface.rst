@@ -49,10 +49,10 @@ The AXI4-Lite ports carry no protection signals. The streams carry no tkeep, tst
 Clocks and resets
 -----------------
 
-clk and axil_clk come from one source. Every rising edge of axil_clk coincides with a rising edge of clk, and
-either phase of clk may be the one that axil_clk shares. The two ports may differ in arrival by at most 15 ps at
-integration, so the crossings are timed with that much more uncertainty. Both ports carry the 100 MHz scan clock
-in scan shift.
+clk and axil_clk come from one source. Every rising edge of axil_clk coincides with a rising edge of clk, and either
+phase of clk may be the one that axil_clk shares. axil_clk may change phase only while axil_rst_n is low. The two
+ports may differ in arrival by at most 15 ps at integration, so the crossings are timed with that much more
+uncertainty. Both ports carry the 100 MHz scan clock in scan shift.
 
 Both resets are synchronous and active low. Each is sampled by a port register. In the clk domain the port register
 drives the stream handshake registers and a two-stage tree of registers for the rest of the core. In the axil_clk
@@ -61,10 +61,10 @@ domain it drives the register file directly. Every clock gate of a domain is hel
 =============  =====================  ============================================================================
 Reset          Minimum length         What it does alone
 =============  =====================  ============================================================================
-rst_n          5 clk cycles           Clears the core. s_tile_tready and m_res_tvalid fall, the tiles in the swath
-                                      buffers, the pipeline and the result skid are discarded, the latched recipes
-                                      and the counters TILES_DONE and TILES_DISCARDED clear, and the write unit
-                                      restarts at die 0, beat 0. The register file keeps every value.
+rst_n          5 clk cycles           Clears the core. s_tile_tready and m_res_tvalid fall, the tiles in the input
+                                      skid, the swath buffers, the pipeline and the result skid are discarded, the
+                                      latched recipes and the counters TILES_DONE and TILES_DISCARDED clear, and the
+                                      write unit restarts at die 0, beat 0. The register file keeps every value.
 axil_rst_n     5 axil_clk cycles      Returns every register to its default, drops the AXI4-Lite ready and valid
                                       outputs and irq, and abandons a transaction in progress. A tile already
                                       running completes with the recipe latched at its start.
@@ -74,7 +74,8 @@ The minimum length covers the port register, the two tree stages, the clock gate
 the clk domain, and the same with margin in the axil_clk domain.
 
 - s_tile_tready and m_res_tvalid are low from the second clk edge at which rst_n is sampled low. Handshakes at
-  the edges before that are accepted and then discarded with the rest of the tile.
+  that edge and the ones before are accepted and then discarded with the rest of the tile. A TILE_DONE or
+  TILE_DISCARDED event from a handshake at the first two low edges may be missing from IRQ_STATUS.
 - m_res_tvalid may fall while a beat waits for m_res_tready. The detector must then drop its unfinished tile,
   which it can also see from the tile-start bit of the next tile's first beat.
 - After rst_n rises, the first beat accepted is taken as die 0, beat 0 of a new tile. If the aligner was in the
@@ -83,7 +84,9 @@ the clk domain, and the same with margin in the axil_clk domain.
 - The AXI4-Lite outputs awready, wready, arready, bvalid, rvalid and irq are low from the second axil_clk edge at
   which axil_rst_n is sampled low.
 - No port accepts a transfer while the logic behind it is in reset. An access may start in the first cycle after
-  either reset ends, and is accepted once the ready output rises.
+  either reset ends, and is accepted once the ready output rises. s_tile_tready rises at the third clk edge after
+  the first at which rst_n is sampled high, and awready, wready and arready at the first axil_clk edge after the
+  first at which axil_rst_n is sampled high.
 - With both resets together the block starts as at power-up.
 
 Tile stream
@@ -97,13 +100,16 @@ Framing:
 
 - A beat with s_tile_tlast before beat 1,023 ends the tile early. The partial tile is discarded, TILES_DISCARDED
   counts one, and the next beat starts a new tile.
-- Beat 1,023 without s_tile_tlast discards the tile. Beats are then dropped up to and including the next beat with
-  s_tile_tlast, the tile is counted once in TILES_DISCARDED, and the next beat starts a new tile.
+- Beat 1,023 without s_tile_tlast discards the tile, which is counted in TILES_DISCARDED and raises TILE_DISCARDED
+  at that beat. Beats are then dropped up to and including the next beat with s_tile_tlast, and the next beat
+  starts a new tile.
 - A discarded tile raises the TILE_DISCARDED event once. STATUS.DISCARDING is high while beats are being dropped.
 
-Two swath-buffer sets take turns. s_tile_tready is low only in reset and while both sets hold tiles whose reads
-have not finished. A set changes hands without losing a cycle, so at two passes, with the result stream always
-ready, the input runs at one beat per cycle.
+Two swath-buffer sets take turns. s_tile_tready is low only in reset and while both sets hold tiles whose reads have
+not finished. While both sets hold tiles, up to three beats are taken into the input skid before s_tile_tready
+falls. A discard among them is counted, raises TILE_DISCARDED and starts DISCARDING once a set frees. A set changes
+hands without losing a cycle, so at two passes, with the result stream always ready, the input runs at one beat per
+cycle.
 
 Result stream
 -------------
@@ -133,23 +139,27 @@ Throughput and latency:
 
 - With the result stream always ready and tiles back to back, consecutive tiles' last result beats are 1,024
   cycles apart at two passes and 1,536 at three.
+- With no tile in the lanes, the first read of a tile's pass 1 comes at the third clk edge after the handshake of
+  its last beat, and each later pass 512 cycles after the one before.
 - The pass latency, from the earliest swath-buffer read that a position uses to the first clk edge at which its
   result can be sampled on m_res_tdata, is at most 24 cycles while m_res_tready is high.
 
 Register file
 -------------
 
-The AXI4-Lite slave takes one write and one read at a time. awready and wready are independent: each is high
-while its holding register is empty, the write happens once both address and data are held and no write response
-is waiting, and bvalid then stays high until bready. arready is high while no read is in progress, and rvalid
-comes at least one cycle after the address is taken and stays high until rready. Unmapped addresses read 0 and
-ignore writes, and every response is OKAY.
+The AXI4-Lite slave takes one write and one read at a time. awready and wready are independent: each is high while
+its holding register is empty, the write happens at the first axil_clk edge at which both address and data are held
+and no write response is waiting, and bvalid rises at that edge and stays high until bready. arready is high while
+no read is in progress. rvalid rises at the axil_clk edge after the one that takes the address, with rdata as
+sampled at that edge, and stays high until rready. Unmapped addresses read 0 and ignore writes, and every response
+is OKAY.
 
 =======  ===============  ======  ==========  ===================================================================
 Offset   Register         Access  Reset       Fields
 =======  ===============  ======  ==========  ===================================================================
 0x00     ID               RO      0x4B520102  [31:16] 0x4B52, [15:8] version 1, [7:0] LANES
-0x04     STATUS           RO      0           [0] BUSY, a tile is held, in the pipeline or in the result skid;
+0x04     STATUS           RO      0           [0] BUSY, a tile is being received, held, in the pipeline or in
+                                              the result skid, not counting beats being dropped;
                                               [1] DISCARDING, beats are being dropped by the framing rule
 0x08     IRQ_STATUS       RW1C    0           [0] TILE_DONE, [1] TILE_DISCARDED, [2] COMMIT_REFUSED
 0x0C     IRQ_ENABLE       RW      0           [2:0] one enable per IRQ_STATUS bit
@@ -170,18 +180,21 @@ Unlisted bits read 0. STATUS, TILES_DONE and TILES_DISCARDED belong to the core:
 axil_rst_n does not.
 
 Recipe. A commit copies STAGE_PASSES and STAGE_K1 to STAGE_K3 into the committed recipe in one axil_clk edge. A
-commit with STAGE_PASSES other than 2 or 3 is refused: the committed recipe stays as it was and COMMIT_REFUSED
-is set. The sequencer latches the committed recipe for a tile at the first read of the tile's pass 1, which comes
-after the tile's last beat has been accepted. A recipe whose commit has its write response before the handshake of
-a tile's last beat therefore applies to that tile, and a commit whose response comes after the tile's first result
-beat applies to a later tile at the earliest.
+commit with STAGE_PASSES other than 2 or 3 is refused: the committed recipe stays as it was and COMMIT_REFUSED is
+set at the edge at which the commit's write happens. The sequencer latches the committed recipe for a tile at the
+first read of the tile's pass 1, which comes after the tile's last beat has been accepted. A recipe whose commit has
+its write response before the handshake of a tile's last beat therefore applies to that tile, and a commit whose
+response comes after the tile's first result beat applies to a later tile at the earliest. A commit whose response
+comes between the two applies to that tile or to a later one.
 
-Interrupt. irq is high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit, one axil_clk cycle
-after the bit is set. TILE_DONE is set when the last result beat of a tile is taken, TILE_DISCARDED when the
+Interrupt. irq is high while any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit, one axil_clk cycle after
+either register changes. TILE_DONE is set when the last result beat of a tile is taken, TILE_DISCARDED when the
 framing rule discards a tile, COMMIT_REFUSED when a commit is refused. Each event of the core stays pending in the
-clk domain until an axil_clk edge has taken it, so none is lost or counted twice. Events that the core raises while
-axil_rst_n is low, or within four axil_clk cycles after it rises, may be missing from IRQ_STATUS, and the counters
-still count them.
+clk domain until an axil_clk edge has taken it, so none is lost or counted twice. The first axil_clk edge after the
+clk edge that raises a core event takes it. That clk edge is the handshake of the last result beat for TILE_DONE,
+and for TILE_DISCARDED the clk edge after the handshake of the discarding beat, unless that beat waits in the input
+skid. Events that the core raises while axil_rst_n is low, or within four axil_clk cycles after it rises, may be
+missing from IRQ_STATUS, and the counters still count them.
 
 Where requests meet
 -------------------
@@ -192,8 +205,10 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A read and a write of one register taken at the same axil_clk edge
+   * - A read and a write of one register whose handshakes complete at the same axil_clk edge
      - The read returns the value before the write.
+   * - A read whose address is taken at the edge at which a write of the same register happens
+     - The read returns the new value.
    * - A W1C write to IRQ_STATUS at the edge an event sets the same bit
      - The bit stays set.
    * - A W1C write and an event of another bit at one edge
@@ -209,7 +224,8 @@ Where requests meet
    * - Two events of one kind before an axil_clk edge takes them
      - IRQ_STATUS sets once, and the counters count both.
    * - rst_n while a register read of a core counter is in progress
-     - The read completes and returns the value sampled when its address was taken, before or after the clear.
+     - The read completes and returns the value sampled at the edge after its address was taken, before or after
+       the clear.
    * - axil_rst_n while a core event is pending
      - The event may be dropped from IRQ_STATUS, as above.
    * - rst_n alone while beats of a tile are pending on m_res_tdata
