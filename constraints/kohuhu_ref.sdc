@@ -43,9 +43,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # SCAN ENABLE
-# Sign-off holds scan_en in each mode. The flow leaves it free so that shift paths are timed and repaired.
+# OpenSTA disables the clock gates' CLK to GCLK arc, conditioned on "(ENA) + (!ENA * SE)", once their test enable is
+# held at 1, which would leave every register behind a gate without a clock. Scan shift therefore holds only the
+# chained scan flops' SE pins at 1, and the gates pass the scan clock as scan_en holds them open. The spare flops
+# keep their tied-off SE. The flow leaves scan_en free so that shift paths are timed and repaired.
+set ::scan_flop_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*" *] \
+  -filter "direction == input && lib_pin_name == SE"]
 if {[info exists ::SIGNOFF_MODE]} {
-  set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
+  if {$mode eq "func"} {
+    # The functional mode: every scan flop takes D and every clock gate its ENA.
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # Scan shift: every chained scan flop takes SI, and the clock gates pass the scan clock.
+    set_case_analysis 1 $::scan_flop_enables
+  }
 }
 
 # DRIVERS AND LOADS

@@ -168,7 +168,7 @@ proc repair_timing_both_views {} {
   source $::sdc_file
   repair_timing -setup -setup_margin $::setup_margin
   unset ::SIGNOFF_MODE
-  unset_case_analysis [get_ports scan_en]
+  release_scan_enable
   repair_timing -hold -hold_margin $::hold_margin
 }
 
@@ -205,5 +205,5 @@ proc report_backend_stage {name} {
     puts "$name func view: $line"
   }
   unset ::SIGNOFF_MODE
-  unset_case_analysis [get_ports scan_en]
+  release_scan_enable
 }

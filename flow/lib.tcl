@@ -35,6 +35,15 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }
 
+# Sign-off's modes hold scan_en, or in scan shift the scan flops' SE pins, by case analysis (the SDC's SCAN ENABLE).
+# The flow's own timing holds neither, so that shift paths are timed and repaired.
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  if {[info exists ::scan_flop_enables] && [llength $::scan_flop_enables]} {
+    unset_case_analysis $::scan_flop_enables
+  }
+}
+
 # Setup and hold at the slow corner, with the worst paths by start and end point. The flow's view leaves scan_en
 # free. The functional view then holds it at 0 as sign-off does, and stays loaded.
 proc report_stage_timing {name} {

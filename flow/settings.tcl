@@ -114,16 +114,16 @@ set slice_tolerance 1.0
 set slice_ceiling core              ;# core: lane 1 hangs from the core's north edge, swath: from the swath buffers
 
 # SPARE CELLS
-# Groups of spare cells for metal-only changes, LVT like the logic, each of the kinds below with its count. A
-# group is four rows high and about 1.9 um wide; its rows hold these cells from the south, each as kind_index, and
-# one tie-low cell drives every data input of the group. The groups lie on a lattice of rows spaced by the second
-# figure, each row's groups spaced by the first and every other row offset by half of it, so that no point of the
-# lattice lies more than a quarter of the first plus half the second, 16 um Manhattan, from a group. The macro
-# channels get a column of groups of their own on their centre lines. Groups are kept out of the slice columns and
-# the macro halos by the clearance, out of the pin areas to the depth given, and out of the routing corridor along
-# each channel's macro pin edges. Where a group could not go, or a spot of the standard-cell area is still more
-# than the reach from a group, a group goes as close as it can; the reach is 2 um under the requirement's 20 um,
-# since coverage is sampled on a 2 um grid.
+# Groups of spare cells for metal-only changes, LVT like the logic, each of the kinds below with its count. A group is
+# four rows high and about 1.9 um wide; its rows hold these cells from the south, each as kind_index, and one tie-low
+# cell drives every data input of the group. The groups lie on a lattice of rows spaced by the second figure, each row's
+# groups spaced by the first and every other row offset by half of it, so that no point of the lattice lies more than a
+# quarter of the first plus half the second, 36/4 + 18/2 = 18 um Manhattan, from a group. The macro channels get a
+# column of groups of their own on their centre lines. Groups are kept out of the slice columns and the macro halos by
+# the clearance, out of the pin areas to the depth given, and out of the routing corridor along each channel's macro pin
+# edges. Where a group could not go, or a spot of the standard-cell area is still more than the reach from a group, a
+# group goes as close as it can; the reach is 1.2 um under release 1.3's coverage target of 20 um, since the placement
+# samples coverage every 2 um along the rows.
 set spare_masters {
   inv   INVx1_ASAP7_75t_L
   buf   BUFx2_ASAP7_75t_L

@@ -51,45 +51,52 @@ if {![info exists ::env(CHECK_CORNER)]} {
   puts ""
 
   # INSERTION DELAY AND SKEW
-  puts [format "%-6s %-9s %9s %8s %8s %8s %8s" corner clock registers min mean max skew]
+  puts [format "%-6s %-10s %-9s %9s %8s %8s %8s %8s" corner mode clock registers min mean max skew]
   foreach corner {slow typical fast} {
-    foreach clock {clk axil_clk} {
-      lassign [dict get $results $corner func latency $clock] count low mean high
-      puts [format "%-6s %-9s %9d %8.1f %8.1f %8.1f %8.1f" $corner $clock $count $low $mean $high [expr {$high - $low}]]
+    foreach mode {func scan_shift} {
+      foreach clock {clk axil_clk} {
+        lassign [dict get $results $corner $mode latency $clock] count low mean high
+        puts [format "%-6s %-10s %-9s %9d %8.1f %8.1f %8.1f %8.1f" $corner $mode $clock $count $low $mean $high \
+          [expr {$high - $low}]]
+      }
     }
   }
   puts "latency in ps, midway between early and late, at register clock pins; skew is max - min"
   puts ""
 
   # CROSSING REGISTERS
-  puts [format "%-6s %14s %14s %8s %8s" corner "clk regs" "axil_clk regs" offset limit]
+  puts [format "%-6s %-10s %14s %14s %8s %8s" corner mode "clk regs" "axil_clk regs" offset limit]
   foreach corner {slow fast} {
-    lassign [dict get $results $corner func crossing] core_count core_mean register_count register_mean
-    set offset [expr {$core_mean - $register_mean}]
-    puts [format "%-6s %5d %8.1f %5d %8.1f %8.1f %8.1f" $corner $core_count $core_mean $register_count $register_mean \
-      $offset $offset_limit]
-    if {$core_count == 0 || $register_count == 0} {
-      lappend failures "no crossing register at $corner"
-    } elseif {abs($offset) > $offset_limit} {
-      lappend failures [format "trees %.1f ps apart at %s" [expr {abs($offset)}] $corner]
+    foreach mode {func scan_shift} {
+      lassign [dict get $results $corner $mode crossing] core_count core_mean register_count register_mean
+      set offset [expr {$core_mean - $register_mean}]
+      puts [format "%-6s %-10s %5d %8.1f %5d %8.1f %8.1f %8.1f" $corner $mode $core_count $core_mean $register_count \
+        $register_mean $offset $offset_limit]
+      if {$core_count == 0 || $register_count == 0} {
+        lappend failures "no crossing register at $corner in $mode"
+      } elseif {abs($offset) > $offset_limit} {
+        lappend failures [format "trees %.1f ps apart at %s in %s" [expr {abs($offset)}] $corner $mode]
+      }
     }
   }
   puts "mean latency of the registers that launch or capture paths with the other clock, offset clk - axil_clk"
   puts ""
 
   # MACRO CLOCK PINS
-  puts [format "%-44s %14s %14s" macro "slow offset" "fast offset"]
+  puts [format "%-44s %-10s %14s %14s" macro mode "slow offset" "fast offset"]
   foreach macro [dict keys [dict get $func macros]] {
-    set row [format "%-44s" $macro]
-    foreach corner {slow fast} {
-      lassign [dict get $results $corner func macros $macro] latency count drivers
-      if {$count == 0} {
-        append row [format " %14s" "no driver"]
-      } else {
-        append row [format " %14.1f" [expr {$latency - $drivers}]]
+    foreach mode {func scan_shift} {
+      set row [format "%-44s %-10s" $macro $mode]
+      foreach corner {slow fast} {
+        lassign [dict get $results $corner $mode macros $macro] latency count drivers
+        if {$count == 0} {
+          append row [format " %14s" "no driver"]
+        } else {
+          append row [format " %14.1f" [expr {$latency - $drivers}]]
+        }
       }
+      puts $row
     }
-    puts $row
   }
   puts "macro clock pin latency minus the mean latency of the registers that drive its inputs"
   puts ""
@@ -226,49 +233,46 @@ if {[info exists ::env(CHECK_SPEF)]} {
 }
 
 # LATENCY, CROSSINGS AND MACROS
-# In scan shift OpenSTA passes no edge through a clock gate whose test enable is held at 1, so these are measured
-# in the functional mode alone.
-if {$mode eq "func"} {
-  set macros {}
-  foreach master $macro_masters {
-    foreach inst [get_cells -filter "ref_name == $master" *] {
-      dict set macros [get_full_name $inst] $inst
-    }
+# In both modes, since the SDC holds no clock gate's test enable in scan shift.
+set macros {}
+foreach master $macro_masters {
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    dict set macros [get_full_name $inst] $inst
   }
-  foreach clock {clk axil_clk} {
-    set times {}
-    foreach inst [all_registers -clock $clock -edge_triggered -cells] {
-      set name [get_full_name $inst]
-      if {[dict exists $macros $name]} continue
-      set pin [get_pins -of_objects $inst -filter "is_clock == 1"]
-      set domain($name) $clock
-      set register_cell($name) $inst
-      set clock_pin($name) $pin
-      lappend times [latency $pin]
-    }
-    if {![llength $times]} {
-      error "no register on $clock"
-    }
-    dict set figures latency $clock [list [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] \
-      [tcl::mathfunc::max {*}$times]]
-  }
-
-  # CROSSING REGISTERS
-  dict set figures crossing [crossing_latency [array get domain] [array get register_cell] [array get clock_pin]]
-
-  # MACRO CLOCK PINS
-  foreach macro [lsort -dictionary [dict keys $macros]] {
-    set inst [dict get $macros $macro]
-    set drivers {}
-    foreach driver [get_fanin -to [data_pins $inst input] -startpoints_only -only_cells -flat -trace_arcs enabled] {
-      set name [get_full_name $driver]
-      if {[info exists clock_pin($name)]} {
-        lappend drivers [latency $clock_pin($name)]
-      }
-    }
+}
+foreach clock {clk axil_clk} {
+  set times {}
+  foreach inst [all_registers -clock $clock -edge_triggered -cells] {
+    set name [get_full_name $inst]
+    if {[dict exists $macros $name]} continue
     set pin [get_pins -of_objects $inst -filter "is_clock == 1"]
-    dict set figures macros $macro [list [latency $pin] [llength $drivers] [mean $drivers]]
+    set domain($name) $clock
+    set register_cell($name) $inst
+    set clock_pin($name) $pin
+    lappend times [latency $pin]
   }
+  if {![llength $times]} {
+    error "no register on $clock"
+  }
+  dict set figures latency $clock [list [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] \
+    [tcl::mathfunc::max {*}$times]]
+}
+
+# CROSSING REGISTERS
+dict set figures crossing [crossing_latency [array get domain] [array get register_cell] [array get clock_pin]]
+
+# MACRO CLOCK PINS
+foreach macro [lsort -dictionary [dict keys $macros]] {
+  set inst [dict get $macros $macro]
+  set drivers {}
+  foreach driver [get_fanin -to [data_pins $inst input] -startpoints_only -only_cells -flat -trace_arcs enabled] {
+    set name [get_full_name $driver]
+    if {[info exists clock_pin($name)]} {
+      lappend drivers [latency $clock_pin($name)]
+    }
+  }
+  set pin [get_pins -of_objects $inst -filter "is_clock == 1"]
+  dict set figures macros $macro [list [latency $pin] [llength $drivers] [mean $drivers]]
 }
 
 # CLOCK SLEW

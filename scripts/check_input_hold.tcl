@@ -18,43 +18,6 @@ foreach file [list $build_dir/$stage.odb $spef] {
   }
 }
 
-# CLOCK GATE VIEWS
-# The SEQ views condition the clock gates' CLK to GCLK arc on "(ENA) + (!ENA * SE)". OpenSTA disables that arc as
-# constant once scan_en is held at 1, so in scan shift every register behind a gate would lose its clock and its
-# checks. The SEQ views are read from copies without that one condition.
-proc unconditioned_gate_view {lib folder} {
-  set channel [open $lib rb]
-  if {[string match *.gz $lib]} {
-    zlib push gunzip $channel
-  }
-  set text [read $channel]
-  close $channel
-
-  set kept {}
-  set pin ""
-  set group ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*pin\s*\((\w+)\)} $line -> pin]} {
-      set group ""
-    } elseif {[regexp {^\s*(timing|internal_power|leakage_power)\s*\(} $line -> group]} {
-    } elseif {$pin eq "GCLK" && $group eq "timing" && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
-      continue
-    }
-    lappend kept $line
-  }
-
-  set copy [file join $folder [regsub {\.gz$} [file tail $lib] ""]]
-  set channel [open $copy w]
-  puts -nonewline $channel [join $kept \n]
-  close $channel
-  return $copy
-}
-
-set liberty_copies [file join $::env(CHECK_REPORTS) liberty]
-file mkdir $liberty_copies
-set cell_libs($corner) [lmap lib $cell_libs($corner) {
-  expr {[string match *_SEQ_* [file tail $lib]] ? [unconditioned_gate_view $lib $liberty_copies] : $lib}
-}]
 read_corner_views $corner
 read_db $build_dir/$stage.odb
 read_spef $spef

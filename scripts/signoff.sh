@@ -33,6 +33,7 @@ step spares make check-spares VARIANT=$variant CHECK_STAGE=6_final
 step pass_latency env BUILD_DIR=$build/checks/pass_latency scripts/pass_latency.sh
 step vt make check-vt VARIANT=$variant CHECK_STAGE=6_final
 step floorplan make check-floorplan VARIANT=$variant CHECK_STAGE=6_final
+step constraints make check-constraints VARIANT=$variant CHECK_STAGE=6_final CHECK_MODES="func scan_shift"
 step clocks make check-clocks VARIANT=$variant CHECK_STAGE=6_final CHECK_SPEF=$build/11_finish.spef
 step feed_points make check-feed-points VARIANT=$variant
 step views make check-views VARIANT=$variant

@@ -1,10 +1,31 @@
 source flow/lib.tcl
 
+# CHECK_MODE is the view of the SDC: flow (the default), with scan_en free, which also judges the macros and
+# supplies, or one of sign-off's modes, func or scan_shift, with its case analysis.
 read_slow_views
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_global_place"}]
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "flow"}]
+if {$mode ni {flow func scan_shift}} {
+  error "CHECK_MODE must be flow, func or scan_shift"
+}
+if {$mode ne "flow"} {
+  set ::SIGNOFF_MODE $mode
+}
 read_db $build_dir/$stage.odb
 set_layer_parasitics
 set failures {}
+
+proc end_checks {failures} {
+  foreach failure $failures {
+    puts "FAIL $::mode: $failure"
+  }
+  if {[llength $failures]} {
+    puts "ci_checks $::stage $::mode: [llength $failures] failures"
+    exit 1
+  }
+  puts "ci_checks $::stage $::mode: clean"
+  exit 0
+}
 
 # CONSTRAINTS THAT MATCH NOTHING
 # Every object query of the SDC must find something, so each one is counted while the file is read.
@@ -29,8 +50,9 @@ foreach query $unmatched {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup warns of every register clock pin that no clock reaches and of every endpoint without a check.
 estimate_parasitics -placement
-set report $build_dir/ci_check_setup.rpt
+set report $build_dir/ci_check_setup.$stage.$mode.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
 set file [open $report]
 set lines [split [string trim [read $file]] \n]
@@ -41,12 +63,17 @@ foreach line $lines {
   }
 }
 
-report_checks -unconstrained -format end -group_path_count 1000 > $build_dir/ci_unconstrained.rpt
-set file [open $build_dir/ci_unconstrained.rpt]
+set report $build_dir/ci_unconstrained.$stage.$mode.rpt
+report_checks -unconstrained -format end -group_path_count 1000 > $report
+set file [open $report]
 set unconstrained [regexp -all -line {\(unconstrained\)\s*$} [read $file]]
 close $file
 if {$unconstrained} {
   lappend failures "$unconstrained unconstrained paths"
+}
+
+if {$mode ne "flow"} {
+  end_checks $failures
 }
 
 # MACROS
@@ -103,11 +130,4 @@ if {$open_supplies} {
   lappend failures "$open_supplies supply pins on no net"
 }
 
-foreach failure $failures {
-  puts "FAIL $failure"
-}
-if {[llength $failures]} {
-  puts "ci_checks: [llength $failures] failures"
-  exit 1
-}
-puts "ci_checks: clean"
+end_checks $failures

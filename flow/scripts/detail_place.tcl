@@ -15,7 +15,7 @@ set ::SIGNOFF_MODE func
 source $sdc_file
 repair_timing -setup
 unset ::SIGNOFF_MODE
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 
 # DETAILED PLACEMENT
 detailed_placement

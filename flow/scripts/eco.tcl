@@ -19,7 +19,7 @@ buffer_bare_inputs
 delay_early_port_registers
 unset ::SIGNOFF_MODE
 source $sdc_file
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 
 repair_electrical
 repair_timing_both_views

@@ -18,6 +18,7 @@ global_route -start_incremental
 # The worst slack of each endpoint over both modes, then the buffers in the functional view, where setup binds.
 set worst {}
 foreach mode {scan_shift func} {
+  release_scan_enable
   set ::SIGNOFF_MODE $mode
   source $sdc_file
   foreach endpoint [hold_endpoints 1000 -scenes fast] {
@@ -31,7 +32,7 @@ puts "[dict size $worst] endpoints under the hold margin at FF"
 buffer_hold_endpoints [lsort -real -index 1 [lmap {name slack} $worst { list $name $slack }]]
 unset ::SIGNOFF_MODE
 source $sdc_file
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 
 legalize_edits $masters
 route_edits 10_hold $masters
