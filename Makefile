@@ -178,13 +178,13 @@ ci-flow: $(FLOW_BUILD)/6_global_place.odb
 
 # The SDC on a stage's database, one session a view: the flow's (scan_en free; macros and supplies too) and each of
 # sign-off's modes. Every query must find something, and no endpoint may lack a clock or a check. Every view runs
-# before the target fails.
+# before the target fails. CHECK_SDC names another SDC to judge.
 CHECK_MODES ?= flow func scan_shift
 .PHONY: check-constraints
 check-constraints:
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
-	  CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode $(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode $(if $(CHECK_SDC),CHECK_SDC=$(CHECK_SDC)) $(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | \
 	    tee $(FLOW_BUILD)/ci_checks.$(CHECK_STAGE).$$mode.log || failed=1; \
 	done; \
 	exit $$failed

@@ -4,12 +4,17 @@ source flow/lib.tcl
 # supplies, or one of sign-off's modes, func or scan_shift, with its case analysis.
 read_slow_views
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_global_place"}]
-set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "flow"}]
-if {$mode ni {flow func scan_shift}} {
+set view [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "flow"}]
+if {$view ni {flow func scan_shift}} {
   error "CHECK_MODE must be flow, func or scan_shift"
 }
-if {$mode ne "flow"} {
-  set ::SIGNOFF_MODE $mode
+if {$view ne "flow"} {
+  set ::SIGNOFF_MODE $view
+}
+
+# CHECK_SDC=file reads that SDC in place of the project's, to show the check failing on a bad one.
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
 }
 read_db $build_dir/$stage.odb
 set_layer_parasitics
@@ -17,13 +22,13 @@ set failures {}
 
 proc end_checks {failures} {
   foreach failure $failures {
-    puts "FAIL $::mode: $failure"
+    puts "FAIL $::view: $failure"
   }
   if {[llength $failures]} {
-    puts "ci_checks $::stage $::mode: [llength $failures] failures"
+    puts "ci_checks $::stage $::view: [llength $failures] failures"
     exit 1
   }
-  puts "ci_checks $::stage $::mode: clean"
+  puts "ci_checks $::stage $::view: clean"
   exit 0
 }
 
@@ -52,7 +57,7 @@ foreach query $unmatched {
 # UNCONSTRAINED ENDPOINTS
 # check_setup warns of every register clock pin that no clock reaches and of every endpoint without a check.
 estimate_parasitics -placement
-set report $build_dir/ci_check_setup.$stage.$mode.rpt
+set report $build_dir/ci_check_setup.$stage.$view.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
 set file [open $report]
 set lines [split [string trim [read $file]] \n]
@@ -63,7 +68,7 @@ foreach line $lines {
   }
 }
 
-set report $build_dir/ci_unconstrained.$stage.$mode.rpt
+set report $build_dir/ci_unconstrained.$stage.$view.rpt
 report_checks -unconstrained -format end -group_path_count 1000 > $report
 set file [open $report]
 set unconstrained [regexp -all -line {\(unconstrained\)\s*$} [read $file]]
@@ -72,7 +77,7 @@ if {$unconstrained} {
   lappend failures "$unconstrained unconstrained paths"
 }
 
-if {$mode ne "flow"} {
+if {$view ne "flow"} {
   end_checks $failures
 }
 
