@@ -269,11 +269,11 @@ check-feed-points: $(FLOW_BUILD)/3_pdn.odb
 	FEED_POINTS=$(FLOW_BUILD)/feed_points.toml $(OPENROAD) flow/scripts/feed_points.tcl
 	diff $(FEED_POINTS) $(FLOW_BUILD)/feed_points.toml
 
-# Each outline must rebuild its released layout exactly: its stages' DEFs against the digests committed from its
-# release build.
+# Each outline must rebuild its recorded layout exactly: its stages' DEFs against the digests committed from the
+# build that make record-layout last recorded.
 .PHONY: check-layout record-layout
 LAYOUT_STAGES ?= 6_global_place 7_detail_place 8_cts 6_final
-LAYOUT_DIGESTS := flow/release_layout$(if $(VARIANT),_$(VARIANT)).sha256
+LAYOUT_DIGESTS := flow/layout$(if $(VARIANT),_$(VARIANT)).sha256
 export LAYOUT_DIGESTS
 check-layout:
 	LAYOUT_STAGES="$(LAYOUT_STAGES)" $(OPENROAD) scripts/layout_digest.tcl

@@ -84,8 +84,10 @@ it.
    * - DR-11
      - scan_en held in the flow leaves the shift paths untimed.
      - minor
-     - The flow leaves scan_en free, and sign-off's modes hold it by case analysis.
-     - run R4: sign-off timing in scan_shift, setup +5,546 ps and hold +12.7 ps at SS, +7.9 ps at FF
+     - The flow leaves scan_en free. Sign-off's func mode holds scan_en at 0, and scan_shift holds the scan flops'
+       SE pins at 1, so that the clock gates pass the scan clock to every register.
+     - run R11: sign-off timing in scan_shift, setup +5,244.9 ps at SS, hold +15.2 ps at SS and +10.0 ps at FF;
+       make check-constraints finds no endpoint without a clock or a check in either mode
    * - DR-12
      - Set A cannot be crossed on M5 or M7, so the tile pins cannot sit on M4 behind it.
      - minor

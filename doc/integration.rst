@@ -13,12 +13,13 @@ outline is a rectangle of 140.346 x 182.25 um with the core 0.54 um inside each 
 over the whole outline, so nothing of the chip is routed across an instance. A compact derivative of the same block
 fits an outline of 129.330 x 167.670 um, and the last section describes it.
 
-Release 1.3 is released at commit dba0c2d. Its release builds R10 (block) and D7 (compact derivative) repeat the
-final databases of runs R9 and D6 of commit 77d3697 exactly, with the same final DEF digests (56eb3b7c... for the
-block and d4bc4a17... for the derivative), so the figures of R9 and D6 are release 1.3's. Measured figures in these
-notes come from R9 and D6 unless they name another run, such as R8 and D5, the first builds of release 1.3's changes
-(commit 8bab1c9), or R7 and D4, the builds of release 1.2 (commit c215b54). Each figure stands in one place with its
-run named.
+Measured figures in these notes come from runs R11 (block) and D8 (compact derivative) unless they name another
+run. R11 and D8 are the layouts that commit 8e419aa builds, with the final DEF digests 3f0102b8... and
+ded80f6f..., and they differ from release 1.3's layouts only in the buffers of the hold stage. Release 1.3 is
+released at commit dba0c2d, and its release builds R10 and D7 repeat the final databases of runs R9 and D6 of
+commit 77d3697 exactly (final DEF digests 56eb3b7c... and d4bc4a17...). Other runs named are R8 and D5, the first
+builds of release 1.3's changes (commit 8bab1c9), and R7 and D4, the builds of release 1.2 (commit c215b54). Each
+figure stands in one place with its run named.
 
 The hand-off set holds the abstract LEF, Liberty timing models at three corners, the netlist, the SPEF, the
 constraints and the GDS. Each corner has a late and an early model. They carry the same setup and hold arcs, and
@@ -40,7 +41,7 @@ Pins
 Every signal pin is 0.2 um deep from the edge, 0.032 um wide on M6 and 0.024 um wide on M4 and M5. Positions are
 pin centres in block coordinates, y along the west and east edges and x along the south and north edges. A bus runs
 bit 0 first, from south to north or from west to east. The table is printed by scripts/pin_table.tcl from the final
-database of run R9.
+database of run R11.
 
 =====  =====  ======================================  =====================  =========================
 Edge   Layer  Pins, in order                          Position (um)          Pitch (um)
@@ -121,7 +122,7 @@ the views but lies outside what the block's electrical checks covered.
 The budgets assume that a neighbour's register is clocked together with the block's registers, at the clock port
 arrival plus the block's insertion delay (see Clocks). Any difference counts against the budget of that port group.
 The sign-off holds every register on a port path within 5% of its clock's period of that clock's mean arrival, at
-every corner, which is 44.45 ps for clk. In run R9 the worst port register lay 39.2 ps from clk's mean at SS.
+every corner, which is 44.45 ps for clk. In run R11 the worst port register lay 39.2 ps from clk's mean at SS.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +131,7 @@ The hand-off SDCs stand alone and use plain numbers only. The block's own constr
 the register nearest the mean clock arrival. In the hand-off SDCs the port delays count from the clock ports
 instead, so every budget carries that register's clock arrival. The -max delays use its late arrival at SS and the
 -min delays its early arrival at FF, so the figures hold for setup at SS and hold at FF. The arrivals below are
-run R9's, and each SDC names its reference registers in its header.
+run R11's, and each SDC names its reference registers in its header.
 
 ========  ===========  ============  ===================================================
 Clock     SS late, ps  FF early, ps  Effect on the func port delays
@@ -145,7 +146,7 @@ which the block meets with its own constraints. Each SDC states the reference ar
 delays can be shifted for another corner.
 
 Every hand-off SDC was read back on the routed block at SS and FF next to the block's own constraints (the views
-stage does this and keeps an SDC only if it agrees). In run R9 the arrival at every input, the required time at
+stage does this and keeps an SDC only if it agrees). In run R11 the arrival at every input, the required time at
 every output, the worst slack at every port, the clocks and all other constraints agreed to within 0.001 ps.
 
 Timing views
@@ -168,8 +169,8 @@ the block. The inside time is counted from the same reference register as the bu
 setup time plus the register's late clock arrival, for hold the model's hold time less its early arrival, and for
 clock to output the model's delay at the SDC load (10 fF, 4 fF on s_tile_tready) less its late arrival. These
 arrivals are measured as the model is written, without port drivers, and are 249.3 and 213.1 ps for clk and 273.4
-and 237.2 ps for axil_clk at SS, 166.9 and 145.2 ps for clk and 166.7 and 146.0 ps for axil_clk at FF (run R9, late
-and early). Setup and hold are read at an input transition of 0 ps.
+and 237.2 ps for axil_clk at SS, 166.9 and 145.2 ps for clk and 166.7 and 146.0 ps for axil_clk at FF (run R11,
+late and early). Setup and hold are read at an input transition of 0 ps.
 
 The margin is the period less the budget, the inside time and the setup uncertainty of 27 ps. For hold the budget
 outside is 0 ps and the margin is the negative inside time less the hold uncertainty of 8 ps. All times are in ps.
@@ -186,27 +187,25 @@ Result stream       400 of 889  setup   m_res_tready        388.3      73.7     
                                         (SS), tlast (FF)
 Register interface  980 of      setup   s_axil_arvalid      234.7      536.3      130.4      640.6
 \                   1,778               (SS), wvalid (FF)
-\                               hold    s_axil_bready       -46.8      38.8       -20.2      12.2
-                                        (SS), araddr[7]
-                                        (FF)
+\                               hold    axil_rst_n          -41.7      33.7       -20.0      12.0
 \                               output  irq                 183.7      587.3      91.5       679.5
 Core reset          490 of 889  setup   rst_n               182.9      189.1      114.0      258.0
 \                               hold    rst_n               -49.8      41.8       -39.6      31.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The table is run R9's, printed by make check-views. The TT model lies between the two, with its smallest margin of
-21.6 ps on the hold of s_tile_tdata[6]. The scan ports are not in the table, because they are timed in scan shift and
+The table is run R11's, printed by make check-views. The TT model lies between the two, with its smallest margin of
+21.3 ps on the hold of axil_rst_n. The scan ports are not in the table, because they are timed in scan shift and
 the models are written in functional mode only. Their arcs are in the models and are checked against the block like
 the others. The unread inputs and tied outputs have no arc.
 
 Every hold margin is positive with no driver at the pin, so hold at the block's inputs needs nothing from the chip's
 driver or wire. The block's own check (make check-input-hold) times hold from every input at FF and SS in both modes
-behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +12.2 ps at FF
-(s_axil_araddr[7]) and +8.6 ps at SS (scan_in[15]) without a driver in run R9. Release 1.0 needed the chip's driver
+behind no driver at all and behind the BUFx2_ASAP7_75t_L of the SDC, and found at least +12.0 ps at FF
+(axil_rst_n) and +8.6 ps at SS (scan_in[15]) without a driver in run R11. Release 1.0 needed the chip's driver
 for hold at s_axil_bready (-4.8 ps at FF without it).
 
 The fakeram views are typical only, so any figure whose path runs through a fakeram macro is an estimate. On the
-final databases of runs R9 and D6, the worst setup path at SS and the worst hold path at FF of each of the 219 timed
+final databases of runs R11 and D8, the worst setup path at SS and the worst hold path at FF of each of the 219 timed
 data ports, with the sign-off constraints in the functional mode, passed through no fakeram macro (make
 handoff-figures).
 
@@ -214,9 +213,9 @@ Limits of the timing model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock ports are timed with a 0 ps transition. A slower clock edge at the pin adds delay in the first buffers
-of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R9's final
+of the block's trees, which makes the late clock-to-output arcs later and the hold arcs larger. On run R11's final
 database, timed without the port drivers as the models are, the mean arrival at the registers (midway between early
-and late) moves as follows (make handoff-figures). The derivative's figures (run D6) differ by at most 0.2 ps and are
+and late) moves as follows (make handoff-figures). The derivative's figures (run D8) differ by at most 0.2 ps and are
 9.1 and 6.1 ps for clk at 40 ps.
 
 ==============  ===========  ===========  ===========  ===========
@@ -255,13 +254,13 @@ difference is not covered. The chip's timing must check this limit itself, becau
 lie inside the block and are not in the Liberty views.
 
 The insertion delay below is the mean arrival of each clock at the block's registers, from its clock port. It was
-measured on the final database of run R9 with the SPEF of the finishing stage by the clock report
+measured on the final database of run R11 with the SPEF of the finishing stage by the clock report
 (scripts/check_clocks.tcl), one corner's Liberty set a session. It averages, over every register clock pin, the
 midpoint of the early and late latency, and leaves out the macros and the clock gates. Sign-off's own means agree
 within 0.1 ps. Skew is the latest register less the earliest. The register counts include the 96 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run R9)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run R11)   Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
 SS, 0.63 V, 100 C  clk         242.8 ps       209.4 to 282.2 ps  72.8 ps      5,775
 SS, 0.63 V, 100 C  axil_clk    261.8 ps       254.6 to 267.1 ps  12.5 ps      162
@@ -271,7 +270,7 @@ FF, 0.77 V, 0 C    clk         162.0 ps       140.5 to 187.6 ps  47.1 ps      5,
 FF, 0.77 V, 0 C    axil_clk    159.9 ps       155.5 to 163.4 ps  8.0 ps       162
 =================  ==========  =============  =================  ===========  ===========
 
-In run R9 the registers on paths between the two clocks lie 15.2 ps apart at SS and 3.4 ps at FF. Each macro's
+In run R11 the registers on paths between the two clocks lie 15.2 ps apart at SS and 3.4 ps at FF. Each macro's
 clock is gated by its chip enable inside the block, so a macro sees clock edges only in the cycles in which it is
 accessed.
 
@@ -355,7 +354,7 @@ origin (32.4 um between them), and two stacked instances 216.0 um (33.75 um betw
 The static IR drop inside the block is held to 3% of the supply on each rail, measured from these feed points. The
 drop of the chip's own grid up to the bumps comes on top and is the chip's budget.
 
-In run R9 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
+In run R11 the worst static drop at the feed points was 1.97% of the supply (13.8 mV at TT).
 
 ===========================================  ===============  ===============  ===============
 Power at the workload, typical corner        Run R4 (1.0)     Run R7 (1.2)     Run R9 (1.3)
@@ -395,7 +394,7 @@ total                      5,841
 The lengths are those printed by the stitching at global placement and match a trace of the chains on the final
 database and netlist, which found all 5,841 scan flip-flops on a chain ending at its own scan output. Every scan
 flip-flop drives its successor from QN, so a chain of odd length gives the complement of what entered it. The
-scan-shift simulation of run R9's final netlist passed through all 16 chains with no bit wrong.
+scan-shift simulation of run R11's final netlist passed through all 16 chains with no bit wrong.
 
 =============  ========  ===================================================================
 Mode           scan_en   Clock ports
@@ -407,6 +406,11 @@ scan_shift     1         both carry the same scan clock, 10 ns (100 MHz)
 In functional mode the chip must hold scan_en at 0. scan_en is also the test enable of every clock gate, so a 1
 opens every gate as well as shifting the chains. scan_in is not read while scan_en is 0 but must still be driven,
 and scan_out toggles with the last register of its chain. No capture mode is timed by the block's sign-off.
+
+Sign-off times scan shift with the SE pins of the scan flops held at 1 and the clock gates passing the scan clock,
+so every register and every shift path is timed. Its worst scan-shift setup slack is +5,244.9 ps at SS and
++5,547.2 ps at FF in run R11 (+5,358.0 and +5,559.3 ps in run D8), and its worst hold slack +15.2 ps at SS and
++10.0 ps at FF in run R11 (+25.8 and +9.7 ps in run D8).
 
 Slice placement
 ---------------
@@ -519,7 +523,7 @@ other cell's output net is open. The read logic takes the eight nets as signals.
 u_register_file.g_version[N].u_version_tie.u_tie_high and .u_tie_low, the bit's net is u_register_file.version[N],
 and the open net is u_register_file.g_version[N].u_version_tie.low or .high. The sites are the lower-left corner of
 the tie-high cell, from the block's run R8 and the compact outline's run D5; the pairs are fixed at global placement,
-which runs R9 and D6 repeat with the same layout digest.
+which runs R11 and D8 repeat with the same layout digest.
 
 =====  ======  ==================  ===============  ================  =================
 Bit    ID bit  Bit net on          Open net         Site, block (um)  Site, compact (um)
@@ -552,9 +556,8 @@ Compact derivative
 
 The compact derivative has the same ports, budgets, resets, modes and behaviour as the block above, and the same
 cell name, kohuhu_ref, so one netlist of the chip can take either. Only the outline, the pin positions, the power
-straps and the timing views differ, and this section gives them. Its figures come from run D6, whose final
-database is release 1.3's, except where a figure names run D2 of release 1.1, run D4 of release 1.2 or run D5, the
-first build of release 1.3's changes.
+straps and the timing views differ, and this section gives them. Its figures come from run D8, except where a
+figure names run D2 of release 1.1, run D4 of release 1.2 or run D5, the first build of release 1.3's changes.
 
 The outline is a rectangle of 129.330 x 167.670 um (21,685 um2) with the core 0.54 um inside each edge. The abstract
 blocks M1 to M9 over the whole outline. The hand-off set has the same files as the block's, built by
@@ -632,7 +635,7 @@ side are then at least 129.6 um apart origin to origin (0.324 um between them), 
 (5.13 um between them).
 
 The drop inside the derivative is held to 3% of the supply on each rail from these feed points, as the block's. In
-run D6 the worst static drop was 1.67% (11.7 mV at TT). The power at the workload was 53.9 mW: 28.5 mW in the
+run D8 the worst static drop was 1.67% (11.7 mV at TT). The power at the workload was 53.9 mW: 28.5 mW in the
 macros, 5.3 mW in the clock network, 9.3 mW in the registers and 10.8 mW in the logic, with the same 14.0 mW added to
 the macros for the drop. Release 1.1's derivative (run D2) took 70.4 mW and release 1.2's (run D4) 54.2 mW.
 
@@ -640,18 +643,18 @@ Timing views
 ~~~~~~~~~~~~
 
 The views are measured and checked as the block's are. The table gives the worst arc of each port group in the SS
-and FF late models of run D6 against the group's budget, in the same terms as the block's table.
+and FF late models of run D8 against the group's budget, in the same terms as the block's table.
 
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Port group          Budget      Arc     Worst pin           SS inside  SS margin  FF inside  FF margin
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 Tile stream         355 of 889  setup   s_tile_tvalid       324.3      182.7      188.3      318.7
-\                               hold    s_tile_tdata[25]    -69.5      61.5       -23.1      15.1
+\                               hold    s_tile_tdata[25]    -69.3      61.3       -23.0      15.0
 \                               output  s_tile_tready       153.6      353.4      81.8       425.2
 Result stream       400 of 889  setup   m_res_tready        427.2      34.8       271.4      190.6
 \                               hold    m_res_tready        -76.7      68.7       -45.6      37.6
 \                               output  m_res_tvalid        198.8      263.2      92.8       369.2
-Register interface  980 of      setup   s_axil_wvalid       237.2      533.8      145.4      625.6
+Register interface  980 of      setup   s_axil_wvalid       237.1      533.9      145.3      625.7
 \                   1,778       hold    axil_rst_n (SS),    -36.3      28.3       -19.1      11.1
                                         s_axil_wdata[14]
                                         (FF)
@@ -661,24 +664,24 @@ Core reset          490 of 889  setup   rst_n               221.8      150.2    
 \                               hold    rst_n               -82.5      74.5       -33.6      25.6
 ==================  ==========  ======  ==================  =========  =========  =========  =========
 
-The reference arrivals of run D6, measured as the models are written, are 278.2 and 234.8 ps for clk and 282.3 and
+The reference arrivals of run D8, measured as the models are written, are 278.2 and 234.8 ps for clk and 282.3 and
 244.5 ps for axil_clk at SS, 192.9 and 164.0 ps for clk and 172.6 and 151.2 ps for axil_clk at FF, late and early.
 Every hold margin is positive with no driver at the pin, and make check-input-hold found at least +11.1 ps at FF
-(s_axil_wdata[14]) and +21.2 ps at SS (scan_in[15]) without a driver in run D6. The result stream's setup margin at
-SS is 34.8 ps in run D6, against 73.7 ps in the block (run R9). The input m_res_tready feeds the skid's pop logic and
+(s_axil_wdata[14]) and +21.2 ps at SS (scan_in[15]) without a driver in run D8. The result stream's setup margin at
+SS is 34.8 ps in run D8, against 73.7 ps in the block (run R11). The input m_res_tready feeds the skid's pop logic and
 the load enable of 98 port registers, and in the derivative the pin lies 59 um from that logic and the last buffer
 of the enable tree drives 32 loads (run D2's trace, in the record of R6 and D3). Every arc of the late and early
-models at the three corners lies within 0.43 ps of the derivative's own timing (make check-views, run D6).
+models at the three corners lies within 0.43 ps of the derivative's own timing (make check-views, run D8).
 
 Clocks
 ~~~~~~
 
 The clock ports lie at x 14.412 um on the north edge (clk) and x 114.876 um on the south edge (axil_clk). The
-insertion delay is measured as the block's is, on the final database of run D6. The register counts include the
+insertion delay is measured as the block's is, on the final database of run D8. The register counts include the
 92 spare flops.
 
 =================  ==========  =============  =================  ===========  ===========
-Corner (run D6)    Clock       Mean arrival   Register arrivals  Skew         Registers
+Corner (run D8)    Clock       Mean arrival   Register arrivals  Skew         Registers
 =================  ==========  =============  =================  ===========  ===========
 SS, 0.63 V, 100 C  clk         269.2 ps       204.6 to 335.5 ps  130.9 ps     5,771
 SS, 0.63 V, 100 C  axil_clk    268.5 ps       259.9 to 274.3 ps  14.4 ps      162
@@ -689,7 +692,7 @@ FF, 0.77 V, 0 C    axil_clk    165.0 ps       159.3 to 169.1 ps  9.9 ps       16
 =================  ==========  =============  =================  ===========  ===========
 
 The port registers lie within 34.6 ps of their clock's mean at SS, against 44.45 ps. The registers at the crossings
-between the two clocks are 7.9 ps apart at SS and 15.6 ps at FF, against 30 ps. The 15 ps limit between the two
+between the two clocks are 7.8 ps apart at SS and 15.6 ps at FF, against 30 ps. The 15 ps limit between the two
 clock ports at the chip is the block's.
 
 Slice placement
@@ -725,5 +728,5 @@ Test
 ~~~~
 
 The chains are stitched as in the block, with the same lengths: 379 flip-flops on chains 0 to 13, 373 on chain 14
-and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D6's final netlist passed
+and 162 on chain 15, the axil_clk chain, 5,841 in all. The scan-shift simulation of run D8's final netlist passed
 through all 16 chains with no bit wrong.

@@ -227,7 +227,9 @@ arrives after that.
 
 Every register bank with an enable sits behind a clock_gate instance: each stage group of each lane, the word, mask
 and gather registers and the register file. The gate's test enable is scan_en. The flow leaves scan_en free so that
-shift paths are timed and repaired, and sign-off's modes hold it by case analysis.
+shift paths are timed and repaired. Sign-off's functional mode holds scan_en at 0. Scan shift holds the scan flops'
+SE pins at 1 and leaves the gates' test enable free, because the timer passes no clock through a gate whose test
+enable is held at 1.
 
 Clock trees
 -----------

@@ -331,6 +331,24 @@ a column says otherwise. Placement figures use estimated parasitics and ideal cl
      - 0
      - 0
      - 64,143, 8,065
+   * - R11
+     - 8e419aa
+     - block, make signoff from a clean clone, scan shift with the scan flops' SE held and every register clocked; sign-off FAIL on the record alone (exceptions 2, recorded 1), then --record SIGNOFF PASS, then a whole run SIGNOFF PASS (30 passed)
+     - +28.1 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 60,731, 7,787
+   * - D8
+     - 8e419aa
+     - compact derivative, make signoff from the same clone, as R11; sign-off FAIL on the record alone, then --record SIGNOFF PASS, then a whole run SIGNOFF PASS (30 passed)
+     - +25.5 (SS)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 64,139, 8,065
 
 Records
 -------
@@ -354,3 +372,4 @@ Records
 - `R8 and D5 release 1.3, first build, with the metal-only trial <r8_release_1_3_first.rst>`_
 - `R9 and D6 release 1.3, second build <r9_release_1_3_second.rst>`_
 - `R10 and D7 release 1.3 <r10_release_1_3.rst>`_
+- `R11 and D8 scan shift with every register clocked <r11_scan_shift.rst>`_

@@ -1,9 +1,9 @@
 source flow/lib.tcl
 
-# RELEASED LAYOUT
-# The released block must rebuild exactly. Each stage's DEF, written afresh from its database, is hashed and compared
+# RECORDED LAYOUT
+# The recorded layout must rebuild exactly. Each stage's DEF, written afresh from its database, is hashed and compared
 # with the digest committed for it. LAYOUT_DIGESTS names the file, LAYOUT_STAGES the stages to judge.
-set digests_file [expr {[info exists ::env(LAYOUT_DIGESTS)] ? $::env(LAYOUT_DIGESTS) : "flow/release_layout.sha256"}]
+set digests_file [expr {[info exists ::env(LAYOUT_DIGESTS)] ? $::env(LAYOUT_DIGESTS) : "flow/layout.sha256"}]
 set stages $::env(LAYOUT_STAGES)
 set record [expr {[info exists ::env(LAYOUT_RECORD)] && $::env(LAYOUT_RECORD) eq "1"}]
 
@@ -41,10 +41,10 @@ foreach stage $stages {
     puts "FAIL $stage: no committed digest in $digests_file"
     incr failures
   } elseif {[dict get $committed $stage] ne $digest} {
-    puts "FAIL $stage: DEF digest $digest differs from the released $digests_file entry [dict get $committed $stage]"
+    puts "FAIL $stage: DEF digest $digest differs from the recorded $digests_file entry [dict get $committed $stage]"
     incr failures
   } else {
-    puts "$stage: same as released ($digest)"
+    puts "$stage: same as recorded ($digest)"
   }
 }
 
@@ -55,7 +55,7 @@ if {$record} {
   close $file
 }
 if {$failures} {
-  puts "layout_digest: $failures of [llength $stages] stages differ from the released layout"
+  puts "layout_digest: $failures of [llength $stages] stages differ from the recorded layout"
   exit 1
 }
-puts "layout_digest: [llength $stages] stages as released"
+puts "layout_digest: [llength $stages] stages as recorded"

@@ -10,14 +10,13 @@ The same RTL is built in two outlines. The block's outline is 140.346 x 182.25 u
 the macro clock gates changed the synthesized area that sizes the core. The compact derivative fits 129.330 x
 167.670 um, 15.2% less die area, with the swath buffers two by two.
 
-| Block outline, runs R9 and R10 | Compact derivative, runs D6 and D7 |
+| Block outline, run R11 | Compact derivative, run D8 |
 |---|---|
 | ![routed layout](runs/routed.png) | ![routed layout of the compact derivative](runs/compact_routed.png) |
 | ![fixed cells and spare groups](runs/spares.png) | ![fixed cells and spare groups of the compact derivative](runs/compact_spares.png) |
 
-The routed pictures are the second builds of release 1.3 (runs R9 and D6, commit 77d3697), whose final databases
-the release build (R10 and D7, commit dba0c2d) repeats with the same digests; the lower ones are its first builds
-(R8 and D5, commit 8bab1c9), which place every cell the same. In the block the swath-buffer columns stand on the
+The routed pictures are runs R11 and D8 (commit 8e419aa), the layouts that the flow now builds. The lower ones are
+release 1.3's first builds (R8 and D5, commit 8bab1c9), which fix every cell in the same place. In the block the swath-buffer columns stand on the
 west with the channel between them, the mask buffer against the second column and the two lanes east of it. In the
 compact derivative the swath buffers stand two by two at the north-west with a channel each for four dies, the mask
 buffer at the west and both lanes under the swath buffers. The lower pictures show only the cells fixed before
@@ -37,11 +36,30 @@ runs/placed.png and runs/compact_placed.png.
 Each release builds from a checkout of its commit. A digest is that of the DEF written afresh from the final
 database, as `make check-layout` writes it. The commits after a release add its records, pictures and documents,
 and for 1.2 the recorded figures (runs/signoff.csv) and make handoff-figures; for 1.3 they add trial K26, which
-the flow keeps off, and the clock check's reading of the global route's estimates. Release 1.2's first build, commit
+the flow keeps off, and the clock check's reading of the global route's estimates. From commit 8e419aa the flow
+builds the layouts of runs R11 and D8, which differ from release 1.3's only in the hold stage's buffers (below), and
+`make check-layout` holds those. Release 1.2's first build, commit
 83bef9a (runs R6 and D3, final digests 43c361e3 and d6f27c49), missed its hold target at FF and is superseded by
 c215b54, which adds the hold stage; every stage up to the tree stage builds the same layout in both.
 
 ## Status
+
+The SDC's scan shift mode holds the SE pins of the chained scan flops at 1 and leaves the clock gates' test enable
+free, so the scan clock reaches every register through its gate. Holding the scan_en port at 1, as before commit
+8e419aa, made OpenSTA pass no clock through any gate, so the flow's hold stage, the clock check and the scan_shift
+port budgets' reference arrival saw only the 73 ungated chained flops ([record](runs/r11_scan_shift.rst)).
+`make signoff` and `make signoff VARIANT=compact` from one clean clone of 8e419aa (runs R11 and D8) rebuilt both
+layouts. Every stage up to the tree stage came out equal to release 1.3's, and the hold stage placed one buffer fewer
+in the block and four fewer in the compact outline. Sign-off failed there on its record check alone (2 exceptions
+against the recorded 1, the new case analysis). `signoff run --record` on both builds then wrote the new figures into runs/signoff.csv, and the whole sign-off run
+after it gave SIGNOFF PASS in both outlines (30 passed). In scan_shift sign-off reads setup +5,244.9 ps
+(block) and +5,358.0 ps (compact) at SS and hold +10.0 and +9.7 ps at FF, equal to func's hold. `make
+check-constraints` (the SDC in the flow's view and in both sign-off modes, failing on any endpoint without a clock or
+a check) passes on both final databases in both modes, and fails in scan_shift on the SDC before the change. Of the
+20 steps of `make signoff`, 17 passed in each outline. Besides sign-off's record, the clock check failed on the tree
+pins (open, below) and the layout check on the final digest, which the rebuilt hold stage changed. `make
+record-layout` then recorded R11's and D8's digests, which `make check-layout` now holds. Every other figure of the
+tables below equals release 1.3's.
 
 Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and reworks the clock trees
 under far gates and leaves. It is released at commit dba0c2d ([record](runs/r10_release_1_3.rst)): `make signoff`
@@ -88,44 +106,46 @@ Open, each in signoff/pending with its figure:
   (clock_driver_leaves 0, which builds the released layout) until a release turns it on
   ([trials K9 to K26](runs/k2_clock_edge_trials.rst)).
 
-### Block outline (run R10, release 1.2's R7 beside it)
+### Block outline (run R11, release 1.3's R10 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | R10 | R7 |
+| Target (the specification's, and release 1.3's) | Limit | R11 | R10 |
 |---|---|---|---|
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
-| Setup slack, SS, func | +15 ps | +28.1 ps | +28.8 ps |
+| Setup slack, SS, func | +15 ps | +28.1 ps | +28.1 ps |
+| Setup slack, SS, scan_shift | 0 | +5,244.9 ps | not recorded |
 | Hold slack at FF, both modes | +9.5 ps | +10.0 ps | +10.0 ps |
-| Hold slack at SS | 0 | +15.2 ps | +22.2 ps |
-| clk insertion at SS | 275 ps | 242.8 ps | 247.3 ps |
-| Port register skew at SS | 44.45 ps | 39.2 ps | 35.4 ps |
-| Clock-pin slew at TT | 60 ps, 10% margin | 31.3 ps | 21.0 ps |
-| Tree-pin transition at TT | 60 ps | 61.3 ps, 3 pins over (not met) | 111.6 ps, 116 pins over |
-| Power, workload (goal) | 53.0 mW | 52.02 mW | 52.48 mW |
-| Clock network power | 4.90 mW | 4.40 mW | 4.90 mW |
+| Hold slack at SS, both modes | 0 | +15.2 ps | +15.2 ps |
+| clk insertion at SS | 275 ps | 242.8 ps | 242.8 ps |
+| Port register skew at SS | 44.45 ps | 39.2 ps | 39.2 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 31.3 ps | 31.3 ps |
+| Tree-pin transition at TT | 60 ps | 61.3 ps, 3 pins over (not met) | 61.3 ps, 3 pins over (not met) |
+| Power, workload (goal) | 53.0 mW | 52.02 mW | 52.02 mW |
+| Clock network power | 4.90 mW | 4.40 mW | 4.40 mW |
 | Static IR drop | 2.2% | 1.97% | 1.97% |
-| Spare groups, coverage | 20 um | 48 groups, 18.8 um at worst | none |
-| Routed cells, cell area | about 50,000 | 60,732, 7,787 um2 | 60,128, 7,714 um2 |
+| Spare groups, coverage | 20 um | 48 groups, 18.8 um at worst | 48 groups, 18.8 um at worst |
+| Routed cells, cell area | about 50,000 | 60,731, 7,787 um2 | 60,732, 7,787 um2 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | DRC, LVS, routing | clean | clean | clean |
 
-### Compact derivative (run D7, release 1.2's D4 beside it)
+### Compact derivative (run D8, release 1.3's D7 beside it)
 
-| Target (the specification's, and release 1.3's) | Limit | D7 | D4 |
+| Target (the specification's, and release 1.3's) | Limit | D8 | D7 |
 |---|---|---|---|
-| Die area (the derivative's goal) | 22,500 um2 | 21,685 um2 | 21,676 um2 |
+| Die area (the derivative's goal) | 22,500 um2 | 21,685 um2 | 21,685 um2 |
 | Tile cycles at two and three passes | 1,024 and 1,536 | 1,024 and 1,536 | 1,024 and 1,536 |
-| Setup slack, SS, func | +15 ps | +25.5 ps | +15.7 ps |
-| Hold slack at FF, both modes | +9.5 ps | +9.7 ps | +9.9 ps |
-| Hold slack at SS | 0 | +25.8 ps | +22.3 ps |
-| clk insertion at SS | 275 ps | 269.2 ps | 248.8 ps |
-| Port register skew at SS | 44.45 ps | 34.6 ps | 32.4 ps |
-| Clock-pin slew at TT | 60 ps, 10% margin | 34.8 ps | 26.9 ps |
-| Tree-pin transition at TT | 60 ps | 133.5 ps, 44 pins over (not met) | 218.2 ps, 255 pins over |
-| Power, workload (goal) | 54.7 mW | 53.90 mW | 54.19 mW |
-| Clock network power | 5.74 mW | 5.27 mW | 5.74 mW |
-| Static IR drop | 2.2% | 1.67% | 1.79% |
-| Spare groups, coverage | 20 um | 46 groups, 18.4 um at worst | none |
-| Routed cells, cell area | about 50,000 | 64,143, 8,065 um2 | 62,615, 7,906 um2 |
+| Setup slack, SS, func | +15 ps | +25.5 ps | +25.5 ps |
+| Setup slack, SS, scan_shift | 0 | +5,358.0 ps | not recorded |
+| Hold slack at FF, both modes | +9.5 ps | +9.7 ps | +9.7 ps |
+| Hold slack at SS, both modes | 0 | +25.8 ps | +25.8 ps |
+| clk insertion at SS | 275 ps | 269.2 ps | 269.2 ps |
+| Port register skew at SS | 44.45 ps | 34.6 ps | 34.6 ps |
+| Clock-pin slew at TT | 60 ps, 10% margin | 34.8 ps | 34.8 ps |
+| Tree-pin transition at TT | 60 ps | 133.5 ps, 44 pins over (not met) | 133.5 ps, 44 pins over (not met) |
+| Power, workload (goal) | 54.7 mW | 53.90 mW | 53.90 mW |
+| Clock network power | 5.74 mW | 5.27 mW | 5.27 mW |
+| Static IR drop | 2.2% | 1.67% | 1.67% |
+| Spare groups, coverage | 20 um | 46 groups, 18.4 um at worst | 46 groups, 18.4 um at worst |
+| Routed cells, cell area | about 50,000 | 64,139, 8,065 um2 | 64,143, 8,065 um2 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | DRC, LVS, routing | clean | clean | clean |
 
@@ -171,26 +191,31 @@ block by over 1 ps.
 
 `make signoff` (or `make signoff VARIANT=compact`) builds every stage, runs the whole sign-off under
 signoff/kohuhu_ref.toml (or signoff/kohuhu_ref-compact.toml) and the project's own checks (scan shift, four-state
-simulation, slice placement, pass latency, Vt mix, floorplan, clock trees, feed points, the hand-off views, hold at
-every input behind the stated BUFx2 and behind no driver, the spare cells, the layout digests and the power
-breakdown). In run R10 the
-build took 6,667 s, sign-off 882 s and the own checks about 20 minutes. Both can run at once from one checkout.
+simulation, slice placement, pass latency, Vt mix, floorplan, the constraints in both sign-off modes, clock trees,
+feed points, the hand-off views, hold at every input behind the stated BUFx2 and behind no driver, the spare cells,
+the layout digests and the power breakdown). In run R11 the build took 10,558 s, sign-off 1,229 s and the own checks
+about 30 minutes, beside D8 on the same machine. Both can run at once from one checkout.
 `make check-spares` counts the spare cells by kind, checks their ties and clock pins, and measures the 20 um
 coverage of every register and clock gate. `make metal-flip` makes the metal-only trial on a copy of the block's
-final database and runs sign-off's frozen, routing and drc checks on it with signoff/kohuhu_ref-metal_flip.toml.
+final database and runs sign-off's frozen, routing and drc checks on it with signoff/kohuhu_ref-metal_flip.toml. It
+is outside the build and CI, and ran on the final databases of R8 (commit 8bab1c9) and R9 (commit 77d3697), not on
+R11's. Trial K26 stays in the tree stage's script behind clock_driver_leaves, which the flow keeps at 0. It is
+outside CI and runs as `make signoff FLOW_OVERRIDES='clock_driver_leaves 12'` at commit aec6a53, where it was signed
+off; it was not built on R11's flow.
 `make trace-paths` traces the worst setup paths, `make slice-table` prints the integration notes' slice columns,
 `make clock-parasitics` compares the clock nets, their extraction and the clock latency of two stages, and
 `make fixed-picture` draws the cells fixed before detailed placement, the spare groups among them.
 `make check-layout` holds the DEFs of an outline's placed, detail-placed, tree-stage and final databases to the
-digests of its release build in flow/release_layout.sha256 or flow/release_layout_compact.sha256, so that a change to
-the shared flow cannot move a released layout unnoticed. scripts/power_report.tcl splits a sign-off run's power by
+digests recorded from runs R11 and D8 (`make record-layout`) in flow/layout.sha256 or flow/layout_compact.sha256, so
+that a change to the shared flow cannot move the layout unnoticed. scripts/power_report.tcl splits a sign-off run's power by
 sign-off's groups, by kind of cell and by unit. `make handoff-figures` measures on an outline's final database what
 the timing models cannot carry: how far a slower edge at the clock ports moves the clock arrival, and whether any
 port's worst path passes a fakeram macro.
 
 The test command is `make ci`: the model checks, sign-off's function checks (lock, design, bench, coverage, mutants),
 the pass-latency measurement, the four-state simulation, and for both outlines the flow through global placement with
-its released digest, its floorplan, slice and spare checks and sign-off's early run.
+its recorded digest, the constraint check in the flow's view and both sign-off modes, its floorplan, slice and spare
+checks and sign-off's early run.
 
 ## Layout of the repository
 
