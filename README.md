@@ -59,7 +59,7 @@ a check) passes on both final databases in both modes, and fails in scan_shift o
 20 steps of `make signoff`, 17 passed in each outline. Besides sign-off's record, the clock check failed on the tree
 pins (open, below) and the layout check on the final digest, which the rebuilt hold stage changed. `make
 record-layout` then recorded R11's and D8's digests, which `make check-layout` now holds. Every other figure of the
-tables below equals release 1.3's.
+tables below equals release 1.3's. `make ci` on a fresh clone of 1ac69c0 passed 16 of 16.
 
 Release 1.3 adds spare cells and a metal-programmable version field in both outlines, and reworks the clock trees
 under far gates and leaves. It is released at commit dba0c2d ([record](runs/r10_release_1_3.rst)): `make signoff`
